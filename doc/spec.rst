@@ -1,0 +1,310 @@
+Pictor-DTUQ specification
+=========================
+
+Pictor-DTUQ is the upstream receive DTU queue of a 16-line G.fast
+distribution-point chip. It takes the demapped tones of every line from the
+vectoring demodulator, packs them into data-frame bytes with the line's
+bit-loading table, cuts the bytes into DTUs, sends each DTU to the chip's shared
+Reed-Solomon decoder, takes the corrected DTUs back, puts each line's DTUs in
+order again, retransmitted copies included, and hands them to the bonding
+layer. It runs at 1.0 GHz in ASAP7.
+
+The design is built as eight identical hardened partitions (``dtuq_pair``), each
+serving two lines, under a top level (``dtuq``). The ports, protocols and
+registers are given in *Pictor-DTUQ interface*, which is normative for anything
+seen from outside. This page explains how the design works, and derives its
+floorplan, clocking, sizes and margins.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Name
+     - Use
+   * - ``clk``
+     - Core clock, 1.0 GHz in ``func`` and 100 MHz in ``shift``
+   * - ``pclk``
+     - APB clock, 100 MHz, asynchronous to ``clk``. In ``test_mode`` the APB
+       domain runs on ``clk`` instead.
+   * - ``rst_n``
+     - Core reset, active low, asynchronous at the pin
+   * - ``presetn``
+     - APB reset, active low, asynchronous at the pin
+   * - ``func``
+     - Functional mode, ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - Scan shift, ``scan_en`` = 1, ``test_mode`` = 1, every clock at 100 MHz
+
+Every register is reset synchronously, because the kit's scan flops have no
+asynchronous reset. Each reset pin passes a two-flop synchronizer in its own
+domain. The core reset then reaches each partition through one register per
+partition, placed in the west band, so that a partition's ``rst_n`` input is
+already synchronous. ``presetn`` is also synchronized into ``clk`` to reset the
+core side of the APB handshake. That side must keep answering while the core
+is held in reset, so it cannot be reset by ``rst_n``.
+
+A reset of one domain leaves the other running. What the ports show during and
+after each reset is given in the interface page.
+
+Data flow
+---------
+
+Each partition has five units, in data-flow order from its south edge to its
+north edge.
+
+Tone packer and table store
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The packer takes one beat of two tones a cycle. For each tone it looks up the
+bit count in the line's active table half, appends that many low bits of the
+tone to the line's bit queue, and emits zero to three bytes a cycle. The table
+store keeps one ``fakeram_256x128`` per line. Rows 0 to 127 are half 0 and rows
+128 to 255 are half 1, with 32 four-bit entries a row, so each row serves 16
+beats. The packer reads the next row while the current one is in use, and its
+reads always win the SRAM.
+
+OLR words arrive for the staged half. A row is written only when its four words
+have been gathered, because the SRAM has no write mask. We require that each
+update rewrites the whole staged table in address order. Since the staged half
+is the old active half after every switch, a partial update would bring back
+entries of a table two switches old, and a bit-swap keeps the total, so the
+capacity check would not see it. The store sums the entries and flags any
+entry above 12 while the words are written, so the sum is ready as soon as the
+last word lands and needs no SRAM reads of its own.
+
+A switch is decided once for each symbol, when row 0 of the coming symbol is
+read, which is during the last 16 beats of the line's previous symbol. At that
+moment the row is read from the half that the coming symbol will use, and the
+active bit, the capacity and the status change together with its first beat.
+An arm that comes while the line is between bursts is decided at once, and row 0
+is read again. An arm for a count already behind is dropped with a sticky
+error. A line has no valid table after reset, and its symbols give no bytes
+until the first switch. Otherwise the first symbol would be packed with whatever
+the SRAM held at power-up, and every later DTU would be cut in the wrong place.
+
+DTU assembler
+^^^^^^^^^^^^^
+
+The assembler writes each line's bytes into a ring of whole 16-byte rows in one
+shared ``fakeram_256x128``: rows 0 to 127 for line 0 and rows 128 to 255 for
+line 1. Each DTU starts on a new row, so a DTU of up to 1,020 bytes takes at most
+64 rows and a ring holds two. When a DTU is complete the partition offers it to
+the top's request arbiter with its word count, and streams its rows after the
+grant. Row writes win over reads, because the packer cannot wait, so a packet
+on the request link may hold bubbles. ``tone_ready`` falls while either ring is
+too full to take the bytes that a further beat could bring.
+
+Reorder queue
+^^^^^^^^^^^^^
+
+Each line has one ``fakeram_256x128`` cut into ``PAGES_PER_LINE`` pages. A DTU
+of D rows needs G pages, and the line has W = floor(``PAGES_PER_LINE`` / G)
+slots, each owning a fixed group of pages. The window is the W numbers from the
+next one to release. The reorder rules are in the interface page (Reordering).
+Two points deserve a word here.
+
+* Only passing DTUs are stored. A failed DTU's header was not corrected, so its
+  sequence number cannot be trusted, and a failed copy never moves the window.
+* A line resynchronizes after a reset and after 128 - W failed or late DTUs in a
+  row. Without that, a noise burst longer than half the number space would leave
+  the far end's numbers looking "behind", and every good DTU after it would be
+  dropped as a duplicate.
+
+Returned words enter an 8-word buffer per line, which the decoder fills against
+that line's credits. A release reads one row a cycle and has priority over
+return writes on the line's SRAM, so a line's returns wait in its own buffer
+while it releases, and the other line carries on.
+
+Status port
+^^^^^^^^^^^
+
+Per-line configuration and status registers and 16-bit event counters, read and
+written by the top over a 64-word port with a fixed latency of three cycles.
+Word 15 of each line is kept free for a later change.
+
+Top level
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - Request arbiter
+     - Round robin over the partitions' complete DTUs, one whole DTU per grant,
+       only when the decoder's credits cover the DTU. The next grant waits for
+       the current packet's last word, since bubbles make its length unknown.
+   * - Return router
+     - Registers the return link and delivers each word to its line's
+       partition, and forwards each line's credit pulses.
+   * - Output merge
+     - Round robin over the partitions' releasable DTUs. Releases have no
+       bubbles, so the next grant follows the word count and packets leave
+       back to back.
+   * - Switch-count scheduler
+     - Per-line switch counts, and the arm register that sends (line, count)
+       to the partition.
+   * - APB registers
+     - APB3 slave on ``pclk``, with a request/acknowledge handshake into the
+       core domain, the top registers and the partitions' status windows.
+   * - Distribution
+     - Tone register slices (south band, and the channel between the rows for
+       row two), the OLR slice and the reset fan-out.
+
+The three 128-bit buses of each partition are registered in a column stage in
+the north band above the partition's column, which combines the column's two
+partitions. Pairs of columns are combined without a register on the way to the
+root in the middle of the band. Only one packet is in flight on each bus, so
+the combine is a multiplexer on the valid bits.
+
+Release latency
+---------------
+
+The bound is 12 cycles from the cycle in which the last word of an in-order DTU
+is on ``rs_ret_*`` to the cycle in which its first word is on ``dtu_out_*``,
+with nothing else contending. The path has ten registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Register
+   * - t
+     - Return link port register (root of the router)
+   * - t+1
+     - Router column stage
+   * - t+2
+     - Partition return input register
+   * - t+3
+     - SRAM write of the last word, and ``out_request`` set
+   * - t+4
+     - Merge grant at the root
+   * - t+5
+     - Partition grant input register
+   * - t+6
+     - SRAM read of the first word
+   * - t+7
+     - Partition output register
+   * - t+8
+     - Merge column stage
+   * - t+9
+     - Merge root, the ``dtu_out_*`` port register
+
+The word is on ``dtu_out_*`` in cycle t+10, two cycles inside the bound. The
+``out_request`` and ``out_grant`` wires run about 450 um between a partition and
+the root in one cycle with no register, and are the longest wires in the plan.
+
+Throughput
+----------
+
+A stream takes one beat (two tones) a cycle while its line's ring has room. The
+vectored symbols are aligned, so all eight streams burst together. At 6 bits a
+tone on average a stream brings 1.5 bytes a cycle, so eight give 12 bytes a
+cycle against the request link's 16, which is 75% of the link. Our target is
+that no stream stalls at that load.
+
+On the request link a 1,020-byte DTU takes 64 words. Its partition writes a row
+every 10.7 cycles at 1.5 bytes a cycle, so about 6 of its reads lose a cycle to
+a write. The next grant waits for the last word to reach the root, which adds 5
+cycles. A DTU therefore occupies the link for about 75 cycles, which carries
+13.6 bytes a cycle against the 12 offered. At 12 bits on every tone the streams
+offer 24 bytes a cycle. ``tone_ready`` then paces the demodulator, and each
+symbol's two bursts must still finish within the 20,833-cycle symbol period at
+48 kHz. They need 2 x 4,096 x 12 / 8 = 12,288 bytes a partition, or 98,304
+bytes in all, which is about 7,230 link cycles at 13.6 bytes a cycle.
+
+The return credit loop takes about 8 cycles (port, column stage, partition,
+buffer, and back), so 8 words of buffer let one line take a word nearly every
+cycle, and the decoder interleaves lines anyway.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - First-cut cells
+   * - Tone packer and table store
+     - 5,000
+   * - DTU assembler
+     - 4,000
+   * - Reorder queue at 16 pages, with two 8-word buffers
+     - 10,000
+   * - Status port and counters
+     - 3,000
+   * - Scan, clock gates, reset fan-out
+     - 2,000
+   * - Partition
+     - 24,000
+   * - Request arbiter, return router, output merge
+     - 9,500
+   * - APB, handshake, scheduler, distribution
+     - 4,500
+   * - Top
+     - 14,000
+
+These are planned figures, to be replaced by the counts of the trial synthesis
+and of the trial run through clock tree and hold repair. ``PAGES_PER_LINE``
+(8, 16 or 32, so that pages split the 256 rows evenly) is the parameter that
+moves the size most, and is set from the placed count.
+
+Floorplan
+---------
+
+The partition is a 1:2 portrait rectangle. At first cut 24,000 cells take about
+3,500 um\ :sup:`2` and the five SRAMs of 16.72 x 84 um take 7,022
+um\ :sup:`2`, so at 53% the core is about 19,850 um\ :sup:`2`, or 100 x 200 um.
+Tones enter at the south edge and the three 128-bit buses leave at the north
+edge, so data moves north through the partition. The table SRAMs sit in the two
+south corners and the reorder SRAMs in the two north corners, flush with the
+edges. The SRAM pins are all on one long edge, so those on the west edge are
+mirrored and every SRAM's pins face the logic between them. The assembler SRAM
+stands in the middle with its pins facing west. Each SRAM keeps a 2 um halo. A
+region of about 150 um\ :sup:`2` beside the reorder SRAMs is kept at low density
+for a later change.
+
+The top is about 470 x 460 um. The partitions stand in two rows of four,
+unmirrored, with 12 um channels between them. Partitions 0 to 3 form the south
+row from west to east and 4 to 7 the north row, so column c holds partitions c
+and c + 4. A row-one partition takes its tones straight from the south band.
+The tones of row two climb over row one on M7 to register slices in the channel
+between the rows. Every partition's buses run north on M7 into a 30 um north
+band, where the column stages, the pair combines and the roots of the arbiter,
+router and merge stand. No cut of the band then carries more than one set of the
+three buses on each side, about 430 wires, under half of the M4 and M6 tracks.
+The west band of about 24 um holds the APB logic, the scheduler, the OLR slice,
+the reset fan-out and the clock and scan entry. The south band of about 14 um
+holds the tone port registers.
+
+Clock, power and test
+---------------------
+
+The core clock enters on the west edge at mid-height, runs along the channel
+between the rows to the centre of the eight partition clock pins, and from
+there through a balanced tree to those pins, which sit mid-height on each
+partition's west edge. The insertion limit is 600 ps from the subsystem's clock
+pin to any flop or SRAM, of which at most 350 ps lies inside a partition, with
+at most 100 ps of skew across the flat design. The partitions' own trees aim at
+320 ps, which leaves the top about 250 ps. The top's own flops are balanced
+against the partitions' internal latency. SRAM clock pins join the register
+tree.
+
+Partitions use M1 and M2 rails with M5 and M6 straps, and their supply pins are
+the M6 straps. The top adds M7 straps over everything, and M8 and M9 carry the
+main grid, fed from the chip's flip-chip bumps, which we model as feed points on
+the M9 straps under each bump. The static drop limit of 3% per rail is shared
+as 1% inside a partition and 2% at the top, with each SRAM drawing 3 mW.
+
+Scan uses eight chains in each partition and four at the top, stitched by
+location after the first global placement, each level balanced within 10%. In
+``test_mode`` the APB flops are clocked from the core tree, and a lockup latch
+sits wherever a chain passes between the two groups. Clock gates use the kit's
+ICG cell, with its test enable on ``scan_en``. Cells are LVT and RVT, with SLVT
+only where timing needs it, at most 32% of cells.
