@@ -143,8 +143,9 @@ A staged table is complete when words 0 to 511 have been written in address
 order since the line's last switch or reset, with no other word between them.
 A word at address 0 always restarts the count. A word at any other address
 that is not the next expected one marks the staged table incomplete until the
-next word 0. The running sum of the entries written so far is readable as
-``STAGED_CAPACITY``, with a flag for an entry above 12.
+next word 0. The running sum of the entries of every word taken since the last
+word 0, switch or reset is readable as ``STAGED_CAPACITY``, with a flag for an
+entry above 12. Both are cleared at a switch.
 
 While a switch is armed on the line, OLR words for that line are discarded
 (taken from the port, not written) and counted in ``UPDATES_DISCARDED``.
@@ -155,7 +156,7 @@ Switches
 ^^^^^^^^
 
 Symbols of each line are numbered from 0 after reset by ``SYMBOL_COUNT``, which
-counts completed symbols, so the symbol being received, or the next one between
+counts completed symbols (short and interrupted ones too), so the symbol being received, or the next one between
 bursts, has number ``SYMBOL_COUNT``. Software writes the target symbol number
 to ``SWITCH_COUNT[l]`` and then writes l to ``ARM``.
 
@@ -277,9 +278,13 @@ packet clears the count and restores synchronization.
 The head is released when it is valid. When the head is empty and another
 number in the window is held, a per-line timer counts cycles. It restarts
 whenever the head changes or that condition ends. When it reaches ``TIMEOUT``
-(0 turns it off), the head is skipped (``DTUS_LOST`` + 1), unless a copy of the
-head's number is being stored. The timer then waits for that copy, which is
-released.
+(0 turns it off), the head is skipped (``DTUS_LOST`` + 1) in the next cycle,
+unless a copy of the head's number is being stored or its first word is at the
+line's input. The timer then waits for that copy, which is released.
+
+A write to ``DTU_BYTES`` that changes the pages per DTU empties the line's
+slots without counting them and drops a copy being stored; ``next`` and the
+synchronization are kept.
 
 DTU output
 ^^^^^^^^^^
@@ -372,7 +377,7 @@ Unlisted words read 0 and ignore writes.
    * - 0
      - ``DTU_BYTES``
      - RW
-     - [9:0] DTU size in bytes (Q x N), reset 1,020. A value outside 64 to 1,020 is stored as the nearer bound.
+     - [9:0] DTU size in bytes (Q x N), reset 1,020. A written value (all 32 bits, unsigned) outside 64 to 1,020 is stored as the nearer bound.
    * - 1
      - ``TIMEOUT``
      - RW
@@ -447,11 +452,11 @@ Where requests meet
      - The packer's reads win. A gathered OLR row waits, and ``olr_ready`` falls
        while it waits and a further word would need the buffer. No tone beat
        ever waits for an OLR write.
-   * - Switch decision and an OLR word in the same cycle
-     - An armed line discards the word. A word that arrives in the cycle of the
-       arm is written if it precedes the arm at the partition, and discarded
-       otherwise. Either way the staged table was complete when the arm was
-       taken, so the switch uses it unchanged.
+   * - Arm and an OLR word in the same cycle at a partition
+     - The word comes first, and the arm is checked after it. Later words for
+       an armed line are discarded.
+   * - Arm and the first beat of its line in the same cycle
+     - The arm comes first. The beat waits one cycle while the arm is checked.
    * - Arm and the row-0 read in the same cycle
      - The arm is taken after the read, so the decision for that symbol is the
        "between bursts" one, made once the burst has ended.
@@ -569,6 +574,8 @@ local line (0 or 1); the top adds and strips the partition number.
    * - Request
      - ``req_pending`` high offers a complete DTU of line ``req_line`` with
        ``req_words`` words; the offer does not change until it is granted.
+       ``req_line`` gives the offer's line while ``req_valid`` is low and the
+       packet's line on each packet word.
        ``req_grant`` is a one-cycle pulse. If it is high in cycle k, the packet
        starts in cycle k+3 or later and may hold bubbles. From cycle k+2 on,
        ``req_pending`` describes the next DTU. The top grants no other DTU
