@@ -1,0 +1,62 @@
+# dtuq_pair flow settings, by stage
+
+export DESIGN_NAME     = dtuq_pair
+export DESIGN_NICKNAME = dtuq_pair
+export PLATFORM        = asap7
+
+FLOW_COMMON = $(DESIGN_DIR)/../common
+
+# libraries
+# LVT comes first, so ties, hold buffers and the clock tree are LVT. Synthesis
+# and repair choose freely between LVT and RVT. SLVT stays out until timing
+# asks for it, to keep clear of the 32% cap. The platform's own default
+# corner is the fast one, so CORNER names the slow one for synthesis.
+export ASAP7_USE_VT    = LVT RVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets DONT_USE_CELLS after this file, so the flow passes this
+# list on the command line. It adds every flop that has no scan twin.
+export PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                            DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
+
+# synthesis
+export SDC_FILE       = $(DESIGN_DIR)/func.sdc
+export POST_SYNTH_TCL = $(FLOW_COMMON)/check_constraints.tcl
+
+# floorplan
+# The core is 99.36 x 198.72 um, 1:2, which puts the planned 24,000 cells and
+# five SRAMs at 53%. Both core edges sit on multiples of 2.16 um, which is
+# a whole number of rows (0.27) and of M4 tracks (0.048), so SRAMs placed
+# flush with the core have their pins on track.
+export DIE_AREA            = 0 0 103.68 203.04
+export CORE_AREA           = 2.16 2.16 101.52 200.88
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export SRAM_HALO           = 2
+export MACRO_PLACE_HALO    = $(SRAM_HALO) $(SRAM_HALO)
+export MACRO_ROWS_HALO_X   = $(SRAM_HALO)
+export MACRO_ROWS_HALO_Y   = $(SRAM_HALO)
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_COMMON)/check_supplies.tcl
+
+# routing: M1 to M6 inside the partition, M7 and up belong to the top
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(DESIGN_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL              = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H                       = M4
+export IO_PLACER_V                       = M5
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/check_placed.tcl
+
+# timing repair
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 10
+
+# Our own hooks write the reports we read; the stock metrics cost time.
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,38 @@
+# dtuq_pair: one hardened partition
+include = "signoff/dtuq_pair.limits.toml"
+design = "designs/dtuq_pair.json"
+
+[files]
+synth = "build/dtuq_pair/1_2_yosys.v"
+def = "build/dtuq_pair/6_final.def"
+gds = "build/dtuq_pair/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/dtuq_pair/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/dtuq_pair/shift.sdc"]
+
+# Port budgets: the top takes 55% of each cycle for its register and wire.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after the first placement; the RTL ties the scan outputs low"
+
+[power]
+# Each SRAM is taken as accessed every cycle at 3 mW, as the specification's drop limit assumes.
+macro_mw.fakeram_256x128 = 3.0
