@@ -1,0 +1,41 @@
+# Pictor-DTUQ: the partition dtuq_pair and the top dtuq
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+
+include flow/dtuq_pair.mk
+include flow/dtuq.mk
+
+SIGNOFF_THREADS ?= 8
+
+.PHONY: help ci lock function function-dtuq_pair function-dtuq early early-dtuq_pair early-dtuq model
+
+help:
+	@echo "make ci          the checks that run on every landing"
+	@echo "make model       the Murphi models of the reorder queue"
+	@echo "make dtuq_pair-place, dtuq-place   a level through placement repair"
+
+# every landing: sources against the limits, the bench, the partition's
+# placement and its equivalence, and the constraints of both levels
+ci: lock function dtuq_pair-place dtuq_pair-check dtuq_pair-equiv early
+
+lock:
+	signoff lock
+
+function: function-dtuq_pair function-dtuq
+
+function-dtuq_pair:
+	signoff run signoff/dtuq_pair.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/dtuq_pair.function
+
+function-dtuq:
+	signoff run signoff/dtuq.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/dtuq.function
+
+early: early-dtuq_pair early-dtuq
+
+early-dtuq_pair: dtuq_pair-early
+
+early-dtuq: $(dtuq_BUILD)/1_2_yosys.v
+	signoff run signoff/dtuq.toml --early $< -j $(SIGNOFF_THREADS) --out build/signoff/dtuq.early
+
+model:
+	$(MAKE) -C model

@@ -1,0 +1,49 @@
+# dtuq: synthesis through placement repair, with the partitions as black boxes
+
+include flow/common/stamp.mk
+include tools/flow.mk
+include flow/abstract.mk
+
+dtuq_CONFIG ?= flow/dtuq/config.mk
+dtuq_DESIGN ?= designs/dtuq.json
+dtuq_BUILD  ?= build/dtuq
+
+DTUQ_SCRIPTS = $(wildcard flow/dtuq/*.tcl flow/dtuq/*.sdc flow/common/*.tcl) \
+               $(dtuq_CONFIG) tools/flow.mk $(DTUQ_PAIR_VIEW_FILES)
+DTUQ_SOURCES = $(dtuq_DESIGN) $(call design_list,dtuq,files) \
+               $(wildcard flow/dtuq/*.sdc) $(dtuq_CONFIG) tools/synth.tcl tools/flow.mk \
+               $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef $(DTUQ_PAIR_VIEWS)/dtuq_pair_slow.lib
+
+.PHONY: dtuq-synth dtuq-place dtuq-early dtuq-picture
+
+# stamps
+$(dtuq_BUILD)/stamps/synth: FORCE $(DTUQ_PAIR_VIEW_FILES)
+	$(call content_stamp,$(DTUQ_SOURCES))
+
+$(dtuq_BUILD)/stamps/layout: FORCE $(DTUQ_PAIR_VIEW_FILES) | $(dtuq_BUILD)/1_2_yosys.v
+	$(call content_stamp,$(dtuq_BUILD)/1_2_yosys.v $(DTUQ_SCRIPTS))
+
+# synthesis
+dtuq-synth: $(dtuq_BUILD)/1_synth.odb
+
+$(dtuq_BUILD)/1_2_yosys.v $(dtuq_BUILD)/1_synth.odb &: $(dtuq_BUILD)/stamps/synth
+	$(call synthesize,dtuq)
+
+# floorplan, partitions, pins, power grid, placement and placement repair
+dtuq-place: $(dtuq_BUILD)/3_6_place_repair_timing.def
+
+$(dtuq_BUILD)/3_6_place_repair_timing.def: $(dtuq_BUILD)/stamps/layout $(dtuq_BUILD)/1_synth.odb
+	$(call lay_out,dtuq,$(dtuq_BUILD)/3_6_place_repair_timing.odb)
+	$(call export_layout,dtuq,3_6_place_repair_timing)
+
+# constraints and taps of the placed top, by the sign-off command
+dtuq-early: $(dtuq_BUILD)/3_6_place_repair_timing.def
+	signoff run signoff/dtuq.toml --early $< -j $(FLOW_THREADS) --out build/signoff/dtuq.early
+
+# picture of the placed top
+dtuq-picture: doc/images/dtuq_placed.png
+
+doc/images/dtuq_placed.png: $(dtuq_BUILD)/3_6_place_repair_timing.def
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
+	    IMAGE_LEFS="$(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call orfs_variable,dtuq,$(name)))" \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/common/save_image.tcl

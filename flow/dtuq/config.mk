@@ -1,0 +1,68 @@
+# dtuq flow settings, by stage
+
+export DESIGN_NAME     = dtuq
+export DESIGN_NICKNAME = dtuq
+export PLATFORM        = asap7
+
+FLOW_COMMON = $(DESIGN_DIR)/../common
+PROJECT_DIR = $(abspath $(DESIGN_DIR)/../..)
+
+# The partitions are black boxes here, given by the views that
+# dtuq_pair-abstract writes from the partition's own layout.
+DTUQ_PAIR_VIEWS ?= $(PROJECT_DIR)/build/dtuq_pair/abstract
+
+# libraries
+export ASAP7_USE_VT    = LVT RVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef
+export ADDITIONAL_LIBS = $(DTUQ_PAIR_VIEWS)/dtuq_pair_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(DTUQ_PAIR_VIEWS)/dtuq_pair_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(DTUQ_PAIR_VIEWS)/dtuq_pair_fast.lib
+
+# The flow passes this list as DONT_USE_CELLS at both levels. As in the
+# partitions, every flop keeps a scan twin.
+export PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                            DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
+
+# wire estimates, at every stage
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/upper_layer_rc.tcl
+
+# synthesis
+export SDC_FILE       = $(DESIGN_DIR)/func.sdc
+export POST_SYNTH_TCL = $(FLOW_COMMON)/check_constraints.tcl
+
+# floorplan
+# floorplan.tcl derives the outline from the partition's size and sets
+# DIE_AREA and CORE_AREA before the floorplan is made.
+export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/placement.tcl
+# The shared macro checks take the halo from SRAM_HALO, which at this level
+# is the partitions' halo.
+export SRAM_HALO           = 2
+export MACRO_PLACE_HALO    = $(SRAM_HALO) $(SRAM_HALO)
+export MACRO_ROWS_HALO_X   = $(SRAM_HALO)
+export MACRO_ROWS_HALO_Y   = $(SRAM_HALO)
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_COMMON)/check_supplies.tcl
+
+# routing layers: the partitions keep M1 to M6, the top routes up to M7,
+# and M8 and M9 carry only the supply grid
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export PLACE_DENSITY        = 0.55
+
+# placement repair, at the slow corner with both corners loaded
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/check_placed.tcl
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT   = 100
+
+# The checks above write the reports that we read.
+export SKIP_REPORT_METRICS = 1
