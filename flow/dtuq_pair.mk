@@ -1,4 +1,4 @@
-# dtuq_pair: synthesis through placement repair, with the floorplan checks
+# dtuq_pair: synthesis through the clock tree and its repair, with the floorplan checks
 
 include flow/common/stamp.mk
 include tools/flow.mk
@@ -13,7 +13,7 @@ DTUQ_PAIR_SCRIPTS = $(wildcard flow/dtuq_pair/*.tcl flow/dtuq_pair/*.sdc flow/co
 DTUQ_PAIR_SOURCES = $(dtuq_pair_DESIGN) $(call design_list,dtuq_pair,files) \
                     $(wildcard flow/dtuq_pair/*.sdc) $(dtuq_pair_CONFIG) tools/synth.tcl tools/flow.mk
 
-.PHONY: dtuq_pair-synth dtuq_pair-place dtuq_pair-check dtuq_pair-early dtuq_pair-equiv dtuq_pair-picture
+.PHONY: dtuq_pair-synth dtuq_pair-place dtuq_pair-cts dtuq_pair-check dtuq_pair-early dtuq_pair-equiv dtuq_pair-picture
 
 # stamps
 $(dtuq_pair_BUILD)/stamps/synth: FORCE
@@ -34,6 +34,14 @@ dtuq_pair-place: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def
 $(dtuq_pair_BUILD)/3_6_place_repair_timing.def: $(dtuq_pair_BUILD)/stamps/layout $(dtuq_pair_BUILD)/1_synth.odb
 	$(call lay_out,dtuq_pair,$(dtuq_pair_BUILD)/3_6_place_repair_timing.odb)
 	$(call export_layout,dtuq_pair,3_6_place_repair_timing)
+
+# clock tree, then setup and hold repair against the built tree
+dtuq_pair-cts: $(dtuq_pair_BUILD)/4_cts.def
+
+$(dtuq_pair_BUILD)/4_cts.def: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def
+	rm -f $(dtuq_pair_BUILD)/4_*
+	$(call orfs,dtuq_pair) $(abspath $(dtuq_pair_BUILD))/4_cts.odb
+	$(call export_layout,dtuq_pair,4_cts)
 
 # floorplan and scan targets on the placed design; the bad settings of the
 # test case must fail the same check

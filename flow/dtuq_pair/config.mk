@@ -29,12 +29,15 @@ export SDC_FILE       = $(DESIGN_DIR)/func.sdc
 export POST_SYNTH_TCL = $(FLOW_COMMON)/check_constraints.tcl
 
 # floorplan
-# The core is 99.36 x 198.72 um, 1:2, which puts the planned 24,000 cells and
-# five SRAMs at 53%. Both core edges sit on multiples of 2.16 um, which is
-# a whole number of rows (0.27) and of M4 tracks (0.048), so SRAMs placed
-# flush with the core have their pins on track.
-export DIE_AREA            = 0 0 103.68 203.04
-export CORE_AREA           = 2.16 2.16 101.52 200.88
+# The core is 103.68 x 207.36 um, 1:2, sized for PAGES_PER_LINE = 32. There
+# the scan netlist takes 3,153 um2 and the five SRAMs with their halos cut
+# 8,281 um2 out of the rows, which is 53.2% of the core. Both core edges sit
+# on multiples of 2.16 um, which is a whole number of rows (0.27) and of M4
+# tracks (0.048), so SRAMs placed flush with the core have their pins on
+# track. The west edge keeps 35 um between the stacked SRAMs (31 um past
+# their halos) for its pins.
+export DIE_AREA            = 0 0 108 211.68
+export CORE_AREA           = 2.16 2.16 105.84 209.52
 export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export SRAM_HALO           = 2
@@ -53,6 +56,25 @@ export PRE_IO_PLACEMENT_TCL              = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H                       = M4
 export IO_PLACER_V                       = M5
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/check_placed.tcl
+
+# clock tree
+# BUFx12 LVT buffers with clock wires priced on M5 give 210 to 280 ps of
+# insertion at the slow corner, derates included, under the 320 ps aim and
+# the 350 ps limit.
+# The skew bound keeps the tree builder from spending skew on timing, because
+# the port budgets count from the mean arrival at the registers. cts.tcl takes
+# the SRAM clock pins off the net, so no macro tree is built, and post_cts.tcl
+# gives each SRAM a leaf buffer of its own on the register tree.
+export LAYER_PARASITICS_FILE  = $(DESIGN_DIR)/wire_rc.tcl
+export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+export PRE_CTS_TCL            = $(DESIGN_DIR)/cts.tcl
+
+# The stock repair runs before the budgets follow the tree, so it is skipped
+# and post_cts.tcl reads the SDC again and repairs. SDC_FILE is unset in this
+# stage, so the SDC goes under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
+export PARTITION_SDC          = $(SDC_FILE)
 
 # timing repair
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone.
