@@ -56,7 +56,7 @@ module dtuq (
 );
 
   // Must match the default of dtuq_pair, which is instantiated without an override
-  localparam int PAGES_PER_LINE = 16;
+  localparam int PAGES_PER_LINE = 32;
 
   // Core reset
   // The synchronized reset reaches every partition and top unit through one

@@ -1,6 +1,6 @@
 // Partition serving two lines: tone packer, table store, DTU assembler, reorder queue and status port
 module dtuq_pair #(
-  parameter int PAGES_PER_LINE = 16
+  parameter int PAGES_PER_LINE = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
