@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ps at the slow corner
+(SS, 0.63 V, 100 C) for setup and at the fast corner for hold, with 5% OCV and
+the specification's uncertainty. Runs before the clock tree use ideal clocks.
+Overflow and DRC are blank until a run reaches global or detailed routing.
+Area is the standard-cell area without taps, SRAMs or partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 14 8 9 8 8 6 8 9
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area um2
+   * - 1
+     - dtuq_pair
+     - 451d305
+     - placement repair
+     - +70.5
+     - 0
+     - +5.6
+     -
+     -
+     - 16,858
+     -
+   * - 2
+     - dtuq_pair
+     - 86871bc
+     - tree, hold repair
+     - +18.3
+     - 0
+     - +9.8
+     -
+     -
+     - 21,767
+     -
+   * - 3
+     - dtuq
+     - 72780d6
+     - placement repair
+     - -219.7
+     - -5,443
+     - +1.6
+     -
+     -
+     - 28,829
+     - 4,749
+
+Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
+:doc:`003_top_first_placement`.
