@@ -250,10 +250,36 @@ Size
    * - Top
      - 14,000
 
-These are planned figures, to be replaced by the counts of the trial synthesis
-and of the trial run through clock tree and hold repair. ``PAGES_PER_LINE``
-(8, 16 or 32, so that pages split the 256 rows evenly) is the parameter that
-moves the size most, and is set from the placed count.
+These were the planned figures. ``PAGES_PER_LINE`` (8, 16 or 32, so that pages
+split the 256 rows evenly) is the parameter that moves the size most, and is
+set from the count after the clock tree and hold repair, since hold buffers at
+the SRAM inputs and the tree add several thousand cells after synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Partition cells (trial runs)
+     - 8 pages
+     - 16 pages
+     - 32 pages
+   * - After synthesis
+     - 14,379
+     - 15,022
+     - 16,585
+   * - After the tree and hold repair, without taps
+     - 19,529
+     - 19,746
+     - 21,767
+   * - Same, with taps
+     - 22,295
+     - 22,512
+     - 24,533
+
+We set 32 pages, which comes nearest 24,000. The partition is then about 2,200
+cells under the plan without taps, with no function left out. At 32 pages a
+1,020-byte DTU takes 8 pages of 8 rows, so W stays 4, and 256-byte DTUs get a
+window of 32.
 
 Floorplan
 ---------
@@ -261,6 +287,12 @@ Floorplan
 The partition is a 1:2 portrait rectangle. At first cut 24,000 cells take about
 3,500 um\ :sup:`2` and the five SRAMs of 16.72 x 84 um take 7,022
 um\ :sup:`2`, so at 53% the core is about 19,850 um\ :sup:`2`, or 100 x 200 um.
+The trial synthesis with 32 pages gave 16,585 cells, 3,153 um\ :sup:`2` after
+the scan swap, and the SRAMs with their halos take 8,281 um\ :sup:`2` of rows.
+The core is therefore 103.68 x 207.36 um (53.2% at the start), with its edges
+on multiples of 2.16 um, which is a whole number of rows and of M4 tracks, so
+that SRAMs placed flush with the core have their pins on track. The die, with
+a 2.16 um margin, is 108.00 x 211.68 um.
 Tones enter at the south edge and the three 128-bit buses leave at the north
 edge, so data moves north through the partition. The table SRAMs sit in the two
 south corners and the reorder SRAMs in the two north corners, flush with the
