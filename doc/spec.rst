@@ -278,8 +278,8 @@ the SRAM inputs and the tree add several thousand cells after synthesis.
 
 We set 32 pages, which comes nearest 24,000. The partition is then about 2,200
 cells under the plan without taps, with no function left out. At 32 pages a
-1,020-byte DTU takes 8 pages of 8 rows, so W stays 4, and 256-byte DTUs get a
-window of 32.
+1,020-byte DTU takes 8 pages of 8 rows, so W stays 4, while 256-byte DTUs get
+a window of 16 and DTUs of up to 128 bytes a window of 32.
 
 Floorplan
 ---------
