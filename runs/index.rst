@@ -55,6 +55,17 @@ Area is the standard-cell area without taps, SRAMs or partitions.
      -
      - 28,829
      - 4,749
+   * - 4
+     - dtuq_pair
+     - 22eccc2
+     - placement repair
+     - +59.9
+     - 0
+     - +7.0
+     -
+     -
+     - 18,673
+     - 3,403
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`.
