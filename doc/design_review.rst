@@ -127,8 +127,10 @@ test or run that covers it. "Planned" marks a test that has not run yet.
      - After an error burst of more than half the number space, or a core reset
        while the far end kept counting, good DTUs were dropped as duplicates.
      - serious
-     - Resynchronization after reset and after 128 - W failed or behind DTUs in
-       a row.
+     - Resynchronization after reset and after 81 - W failed or behind DTUs in
+       a row. The message model showed that 128 - W fails when the far end
+       repeats a number late, so the count allows for a repeat up to 48 DTUs
+       late.
      - Murphi model; bench reorder case with a long error burst (planned)
    * - S4
      - A switch armed between bursts was dropped although its symbol was still

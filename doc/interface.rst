@@ -271,9 +271,17 @@ handled at its first word:
      - Dropped, ``DTUS_DUPLICATE`` + 1.
 
 Each line counts packets in a row that failed or were behind. When the count
-reaches 128 - W, the line is no longer synchronized: every passing number that
+reaches 81 - W, the line is no longer synchronized: every passing number that
 is not in the window then counts as ahead, whatever its distance. Storing a
-packet clears the count and restores synchronization.
+packet clears the count and restores synchronization. In-window duplicates
+leave the count as it is. The threshold assumes that the far end sends a
+retransmitted copy of a number at most 48 DTUs of the line after its first
+copy. With a longer delay a late copy can arrive after the line has left
+synchronization, look far ahead, and flush the queue.
+
+A head is empty, for the ahead rule and for the timeout, only when it holds no
+DTU and no copy of its number is being stored or being decided at the line's
+input.
 
 The head is released when it is valid. When the head is empty and another
 number in the window is held, a per-line timer counts cycles. It restarts

@@ -108,10 +108,14 @@ Two points deserve a word here.
 
 * Only passing DTUs are stored. A failed DTU's header was not corrected, so its
   sequence number cannot be trusted, and a failed copy never moves the window.
-* A line resynchronizes after a reset and after 128 - W failed or late DTUs in a
+* A line resynchronizes after a reset and after 81 - W failed or late DTUs in a
   row. Without that, a noise burst longer than half the number space would leave
   the far end's numbers looking "behind", and every good DTU after it would be
-  dropped as a duplicate.
+  dropped as a duplicate. The plan had 128 - W, but the message model found
+  that a retransmitted copy clears the count while the window stays put, so a
+  new number 128 ahead was still dropped. With R the far end's longest
+  retransmission delay in DTUs, the count must be 129 - W - R at most and R at
+  least. We take R = 48, which allows every W up to 32.
 
 Returned words enter an 8-word buffer per line, which the decoder fills against
 that line's credits. A release reads one row a cycle and has priority over

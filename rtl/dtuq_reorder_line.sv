@@ -276,8 +276,10 @@ module dtuq_reorder_line #(
         miss   <= 7'd0;
       end else if (fail | behind_taken) begin
         miss <= miss + 7'd1;
-        // The count reaches 128 - W here
-        if (miss == ~7'(layout_slots))
+        // The count reaches 81 - W here. That is 128 - W - 48 + 1, so a far
+        // end that repeats a number up to 48 DTUs after its first copy can't
+        // make a new number look behind, nor a late copy look ahead.
+        if (miss == 7'(80) - 7'(layout_slots))
           synced <= 1'b0;
       end
     end
