@@ -1,4 +1,4 @@
-# dtuq_pair: synthesis through the clock tree and its repair, with the floorplan checks
+# dtuq_pair: synthesis to the routed, filled GDS, with the floorplan checks
 
 include flow/common/stamp.mk
 include tools/flow.mk
@@ -13,7 +13,8 @@ DTUQ_PAIR_SCRIPTS = $(wildcard flow/dtuq_pair/*.tcl flow/dtuq_pair/*.sdc flow/co
 DTUQ_PAIR_SOURCES = $(dtuq_pair_DESIGN) $(call design_list,dtuq_pair,files) \
                     $(wildcard flow/dtuq_pair/*.sdc) $(dtuq_pair_CONFIG) tools/synth.tcl tools/flow.mk
 
-.PHONY: dtuq_pair-synth dtuq_pair-place dtuq_pair-cts dtuq_pair-check dtuq_pair-early dtuq_pair-equiv dtuq_pair-picture
+.PHONY: dtuq_pair-synth dtuq_pair-place dtuq_pair-cts dtuq_pair-route dtuq_pair-final \
+        dtuq_pair-check dtuq_pair-early dtuq_pair-equiv dtuq_pair-picture
 
 # stamps
 $(dtuq_pair_BUILD)/stamps/synth: FORCE
@@ -43,6 +44,20 @@ $(dtuq_pair_BUILD)/4_cts.def: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def
 	$(call orfs,dtuq_pair) $(abspath $(dtuq_pair_BUILD))/4_cts.odb
 	$(call export_layout,dtuq_pair,4_cts)
 
+# global routing and its repair, fill, detailed routing
+dtuq_pair-route: $(dtuq_pair_BUILD)/5_route.def
+
+$(dtuq_pair_BUILD)/5_route.def: $(dtuq_pair_BUILD)/4_cts.def
+	$(call orfs,dtuq_pair) $(abspath $(dtuq_pair_BUILD))/5_route.odb $(abspath $(dtuq_pair_BUILD))/5_route.sdc
+	$(call export_layout,dtuq_pair,5_route)
+
+# extraction, final DEF and netlist, and the GDS merged with the cells' layouts
+dtuq_pair-final: $(dtuq_pair_BUILD)/6_final.gds
+
+$(dtuq_pair_BUILD)/6_final.gds: $(dtuq_pair_BUILD)/5_route.def
+	$(call orfs,dtuq_pair) $(abspath $(dtuq_pair_BUILD))/6_final.v $(abspath $(dtuq_pair_BUILD))/6_final.sdc \
+	    $(abspath $(dtuq_pair_BUILD))/6_final.gds
+
 # floorplan and scan targets on the placed design; the bad settings of the
 # test case must fail the same check
 dtuq_pair-check: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def
@@ -56,11 +71,16 @@ dtuq_pair-check: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def
 dtuq_pair-early: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def
 	signoff run signoff/dtuq_pair.toml --early $< -j $(FLOW_THREADS) --out build/signoff/dtuq_pair.early
 
-# picture of the placed design
-dtuq_pair-picture: doc/images/dtuq_pair_placed.png
+# pictures of the placed and the routed design
+dtuq_pair-picture: doc/images/dtuq_pair_placed.png doc/images/dtuq_pair_routed.png
 
 doc/images/dtuq_pair_placed.png: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
+	    IMAGE_LEFS="$(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call orfs_variable,dtuq_pair,$(name)))" \
+	    openroad -exit -no_init -threads 4 flow/common/save_image.tcl
+
+doc/images/dtuq_pair_routed.png: $(dtuq_pair_BUILD)/6_final.gds
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(dtuq_pair_BUILD)/6_final.def IMAGE_PNG=$@ \
 	    IMAGE_LEFS="$(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call orfs_variable,dtuq_pair,$(name)))" \
 	    openroad -exit -no_init -threads 4 flow/common/save_image.tcl
 

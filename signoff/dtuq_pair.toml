@@ -33,6 +33,12 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after the first placement; the RTL ties the scan outputs low"
 
+[[allow]]
+what = "unread_input"
+names = ["tone_data[12]", "tone_data[13]", "tone_data[14]", "tone_data[15]",
+         "tone_data[28]", "tone_data[29]", "tone_data[30]", "tone_data[31]"]
+reason = "each tone is 12 bits in a 16-bit half of the beat, and the interface leaves bits 15:12 and 31:28 unused"
+
 [power]
 # Each SRAM is taken as accessed every cycle at 3 mW, as the specification's drop limit assumes.
 macro_mw.fakeram_256x128 = 3.0

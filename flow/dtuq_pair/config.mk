@@ -48,7 +48,12 @@ export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_COMMON)/check_supplies.tcl
 
 # routing: M1 to M6 inside the partition, M7 and up belong to the top
-export MAX_ROUTING_LAYER = M6
+# The clock trunks (nets between tree buffers) route on M5 and M6, the layers
+# that wire_rc.tcl prices them by. The router takes leaf nets, which reach
+# register and SRAM clock pins, on the signal layers. The platform applies
+# the clock range when the floorplan sources its global-route settings.
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(DESIGN_DIR)/scan_stitch.tcl
@@ -78,7 +83,21 @@ export PARTITION_SDC          = $(SDC_FILE)
 
 # timing repair
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+# Global-route estimates also price long wires above extraction, so a port
+# input wire across the partition (scan_in to a chain head) read 13 ps less
+# hold once routed. The margin covers both.
+export HOLD_SLACK_MARGIN = 20
+
+# global routing
+# The stock repair runs again on global-route parasitics. ASAP7 has no
+# antenna rules, so the stock antenna repair finds nothing to do.
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+
+# detailed routing and fill
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
+
+# final
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl
 
 # Our own hooks write the reports we read; the stock metrics cost time.
 export SKIP_REPORT_METRICS = 1

@@ -99,4 +99,5 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] cts_summary.tcl]
+set ::summary_stage 4_cts
+source [file join [file dirname [info script]] summary.tcl]

@@ -1,10 +1,15 @@
-# Figures of the repaired tree: cells, slack, insertion delay and skew
+# Figures of a stage: cells, slack, insertion delay and skew, in reports named
+# after ::summary_stage
 
 set block [ord::get_db_block]
+set stage $::summary_stage
+set reports $::env(REPORTS_DIR)
 
 # cells
 set cells 0
 set taps 0
+set fill 0
+set slvt 0
 set hold_buffers 0
 set logic_area 0
 set macro_area 0
@@ -15,11 +20,18 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
         continue
     }
+    if {[$master getType] eq "CORE_SPACER"} {
+        incr fill
+        continue
+    }
     set logic_area [expr {$logic_area + $area}]
     if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
         incr taps
-    } else {
-        incr cells
+        continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
     }
     if {[string match hold* [$inst getName]]} {
         incr hold_buffers
@@ -63,10 +75,12 @@ proc clock_arrival {pin scene} {
     return [list $early $late]
 }
 
-set out [open [file join $::env(REPORTS_DIR) 4_cts_summary.rpt] w]
+set out [open [file join $reports ${stage}_summary.rpt] w]
 puts $out "cells            $cells"
 puts $out "tap_cells        $taps"
 puts $out "cells_with_taps  [expr {$cells + $taps}]"
+puts $out "fill_cells       $fill"
+puts $out "slvt_share       [format %.3f [expr {double($slvt) / $cells}]]"
 puts $out "clock_buffers    $clock_buffers"
 puts $out "hold_buffers     $hold_buffers"
 puts $out "cell_area_um2    [format %.1f [expr {$logic_area / $dbu2}]]"
@@ -78,6 +92,9 @@ foreach scene [sta::scenes] {
     puts $out "tns_$name [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
     puts $out "hold_$name [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
 }
+puts $out "slew_violations        [sta::max_slew_violation_count]"
+puts $out "capacitance_violations [sta::max_capacitance_violation_count]"
+puts $out "fanout_violations      [sta::max_fanout_violation_count]"
 
 # insertion delay at flops and SRAMs, and their spread, by corner
 set registers [all_registers -clock_pins]
@@ -106,10 +123,15 @@ foreach scene [sta::scenes] {
         }
     }
 }
-close $out
-puts [exec cat [file join $::env(REPORTS_DIR) 4_cts_summary.rpt]]
 
-report_clock_skew -setup > [file join $::env(REPORTS_DIR) 4_cts_skew.rpt]
-report_clock_skew -hold >> [file join $::env(REPORTS_DIR) 4_cts_skew.rpt]
-report_checks -path_delay max -group_path_count 5 -format end > [file join $::env(REPORTS_DIR) 4_cts_setup_end.rpt]
-report_checks -path_delay min -group_path_count 5 -format end > [file join $::env(REPORTS_DIR) 4_cts_hold_end.rpt]
+# worst clock slew at any register over the corners
+set slews [lmap pin $registers {get_property $pin slew_max}]
+puts $out [format "clock_slew_max %.1f" [tcl::mathfunc::max {*}$slews]]
+close $out
+puts [exec cat [file join $reports ${stage}_summary.rpt]]
+
+report_clock_skew -setup > [file join $reports ${stage}_skew.rpt]
+report_clock_skew -hold >> [file join $reports ${stage}_skew.rpt]
+report_checks -path_delay max -group_path_count 5 -format end > [file join $reports ${stage}_setup_end.rpt]
+report_checks -path_delay min -group_path_count 5 -format end > [file join $reports ${stage}_hold_end.rpt]
+report_checks -path_delay max -fields {slew cap fanout} > [file join $reports ${stage}_setup_path.rpt]
