@@ -20,8 +20,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$$(PARTITION_DONT_USE)' \
 	SYNTH_NETLIST_FILES=$(abspath $($1_BUILD))/1_2_yosys.v \
+	$(if $($1_LAYOUT_HOOK),PRE_GLOBAL_PLACE_TCL=$(abspath $($1_LAYOUT_HOOK))) \
 	-o $(abspath $($1_BUILD))/1_2_yosys.v \
 	-o $(abspath $($1_BUILD))/1_2_yosys.sdc
+
+# laypnr settings that the stock flow has no variable for: a design's
+# LAYOUT_HOOK runs before its global placement.
+dtuq_LAYOUT_HOOK ?= tools/top_placement.tcl
 
 # One variable of the stock flow for design $1, as the platform sets it.
 orfs_variable = $(strip $(patsubst $2:%,%,$(shell $(call orfs,$1) -s print-$2)))
