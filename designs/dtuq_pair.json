@@ -45,6 +45,7 @@
       "rtl/dtuq_switch_scheduler.sv",
       "rtl/dtuq_top_regs.sv",
       "rtl/dtuq_status_fanout.sv",
+      "rtl/dtuq_control_column.sv",
       "rtl/dtuq_apb_slave.sv",
       "rtl/dtuq_apb_core.sv",
       "rtl/dtuq.sv",

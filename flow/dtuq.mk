@@ -9,12 +9,12 @@ dtuq_DESIGN ?= designs/dtuq.json
 dtuq_BUILD  ?= build/dtuq
 
 DTUQ_SCRIPTS = $(wildcard flow/dtuq/*.tcl flow/dtuq/*.sdc flow/common/*.tcl) \
-               $(dtuq_CONFIG) tools/flow.mk $(DTUQ_PAIR_VIEW_FILES)
+               $(dtuq_CONFIG) tools/flow.mk $(dtuq_LAYOUT_HOOK) $(DTUQ_PAIR_VIEW_FILES)
 DTUQ_SOURCES = $(dtuq_DESIGN) $(call design_list,dtuq,files) \
                $(wildcard flow/dtuq/*.sdc) $(dtuq_CONFIG) tools/synth.tcl tools/flow.mk \
                $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef $(DTUQ_PAIR_VIEWS)/dtuq_pair_slow.lib
 
-.PHONY: dtuq-synth dtuq-place dtuq-early dtuq-picture
+.PHONY: dtuq-synth dtuq-place dtuq-check dtuq-early dtuq-picture
 
 # stamps
 $(dtuq_BUILD)/stamps/synth: FORCE $(DTUQ_PAIR_VIEW_FILES)
@@ -36,9 +36,20 @@ $(dtuq_BUILD)/3_6_place_repair_timing.def: $(dtuq_BUILD)/stamps/layout $(dtuq_BU
 	$(call lay_out,dtuq,$(dtuq_BUILD)/3_6_place_repair_timing.odb)
 	$(call export_layout,dtuq,3_6_place_repair_timing)
 
+# floorplan targets of the placed top and its settings; the bad settings of the
+# test case must fail the same check
+dtuq-check: $(dtuq_BUILD)/3_6_place_repair_timing.def
+	$(PYTHON) scripts/check_top_floorplan.py --config $(dtuq_CONFIG) \
+	    --limits signoff/dtuq.limits.toml --lef $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef --def $<
+	! $(PYTHON) scripts/check_top_floorplan.py --config tests/cases/dtuq_top_layer_m8.mk \
+	    --limits signoff/dtuq.limits.toml --lef $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef --def $< \
+	    > $(dtuq_BUILD)/reports/check_bad_case.txt
+	@echo "bad settings rejected:" && grep FAIL $(dtuq_BUILD)/reports/check_bad_case.txt
+
 # constraints and taps of the placed top, by the sign-off command
 dtuq-early: $(dtuq_BUILD)/3_6_place_repair_timing.def
-	signoff run signoff/dtuq.toml --early $< -j $(FLOW_THREADS) --out build/signoff/dtuq.early
+	signoff run signoff/dtuq.toml --early $< -D pair_views=$(DTUQ_PAIR_VIEWS) -j $(FLOW_THREADS) \
+	    --out build/signoff/dtuq.early
 
 # picture of the placed top
 dtuq-picture: doc/images/dtuq_placed.png

@@ -69,6 +69,7 @@ module dtuq (
   logic       north_rst_n;
   logic       router_rst_n;
   logic       west_rst_n;
+  logic [3:0] column_rst_n;
   logic       control_delay_rst_n;
   logic       control_rst_n;
 
@@ -85,6 +86,7 @@ module dtuq (
     north_rst_n         <= core_rst_n;
     router_rst_n        <= north_rst_n;
     west_rst_n          <= core_rst_n;
+    column_rst_n        <= {4{core_rst_n}};
     control_delay_rst_n <= west_rst_n;
     control_rst_n       <= control_delay_rst_n;
   end
@@ -147,23 +149,36 @@ module dtuq (
   logic [1023:0] pair_out_data;
 
   logic [7:0]    pair_olr_valid;
-  logic          pair_olr_line;
-  logic [8:0]    pair_olr_addr;
-  logic [31:0]   pair_olr_data;
   logic [7:0]    pair_olr_ready;
-
   logic [7:0]    pair_sw_valid;
-  logic          pair_sw_line;
-  logic [15:0]   pair_sw_count;
-
   logic [7:0]    pair_stat_valid;
-  logic          pair_stat_write;
-  logic [5:0]    pair_stat_addr;
-  logic [31:0]   pair_stat_wdata;
   logic [7:0]    pair_stat_rvalid;
   logic [255:0]  pair_stat_rdata;
 
   logic [63:0]   pair_scan_out;
+
+  // Control chain
+  // Stage c stands beside column c and feeds its two partitions and stage c + 1.
+  // Status answers come back west through the same stages.
+  logic [3:0]  column_stat_valid;
+  logic [2:0]  column_stat_partition [4];
+  logic [3:0]  column_stat_write;
+  logic [5:0]  column_stat_addr [4];
+  logic [31:0] column_stat_wdata [4];
+  logic [3:0]  column_answer;
+  logic [31:0] column_rdata [4];
+  logic [3:0]  column_sw_valid;
+  logic [3:0]  column_sw_line [4];
+  logic [15:0] column_sw_count [4];
+  logic [3:0]  column_olr_valid;
+  logic [3:0]  column_olr_line [4];
+  logic [8:0]  column_olr_addr [4];
+  logic [31:0] column_olr_data [4];
+  logic [3:0]  column_olr_ready;
+  logic [3:0]  column_olr_accept;
+  logic [3:0]  olr_for_south;
+  logic [3:0]  olr_for_north;
+  logic [2:0]  olr_east_valid;
 
   // Tone slices
   // Every stream has its port registers in the south band. Streams 4 to 7 climb
@@ -304,7 +319,13 @@ module dtuq (
     .out_ready   (pair_tone_ready[7])
   );
 
-  // OLR slice
+  // OLR port slice
+  logic        olr_word_valid;
+  logic [3:0]  olr_word_line;
+  logic [8:0]  olr_word_addr;
+  logic [31:0] olr_word_data;
+  logic        olr_word_ready;
+
   dtuq_olr_slice u_olr_slice (
     .clk        (clk),
     .rst_n      (west_rst_n),
@@ -313,11 +334,11 @@ module dtuq (
     .olr_addr   (olr_addr),
     .olr_data   (olr_data),
     .olr_ready  (olr_ready),
-    .pair_valid (pair_olr_valid),
-    .pair_line  (pair_olr_line),
-    .pair_addr  (pair_olr_addr),
-    .pair_data  (pair_olr_data),
-    .pair_ready (pair_olr_ready)
+    .word_valid (olr_word_valid),
+    .word_line  (olr_word_line),
+    .word_addr  (olr_word_addr),
+    .word_data  (olr_word_data),
+    .word_ready (olr_word_ready)
   );
 
   // Request arbiter
@@ -390,6 +411,14 @@ module dtuq (
   );
 
   // Register access
+  logic        arm_valid;
+  logic [3:0]  arm_line;
+  logic [15:0] arm_count;
+  logic        request_valid;
+  logic [2:0]  request_partition;
+  logic        request_write;
+  logic [5:0]  request_addr;
+  logic [31:0] request_wdata;
   logic        request_toggle;
   logic        access_write;
   logic [11:2] access_address;
@@ -466,29 +495,211 @@ module dtuq (
     .wdata        (register_wdata),
     .rdata        (register_rdata),
     .credit_count (credit_count),
-    .sw_valid     (pair_sw_valid),
-    .sw_line      (pair_sw_line),
-    .sw_count     (pair_sw_count)
+    .sw_valid     (arm_valid),
+    .sw_line      (arm_line),
+    .sw_count     (arm_count)
   );
 
   dtuq_status_fanout u_status_fanout (
-    .clk          (clk),
-    .rst_n        (control_rst_n),
-    .issue        (status_issue),
-    .partition    (status_partition),
-    .write        (status_write),
-    .address      (status_address),
-    .wdata        (status_wdata),
-    .busy         (status_busy),
-    .answer       (status_answer),
-    .answer_rdata (status_rdata),
-    .stat_valid   (pair_stat_valid),
-    .stat_write   (pair_stat_write),
-    .stat_addr    (pair_stat_addr),
-    .stat_wdata   (pair_stat_wdata),
-    .stat_rvalid  (pair_stat_rvalid),
-    .stat_rdata   (pair_stat_rdata)
+    .clk            (clk),
+    .rst_n          (control_rst_n),
+    .issue          (status_issue),
+    .partition      (status_partition),
+    .write          (status_write),
+    .address        (status_address),
+    .wdata          (status_wdata),
+    .busy           (status_busy),
+    .answer         (status_answer),
+    .answer_rdata   (status_rdata),
+    .stat_valid     (request_valid),
+    .stat_partition (request_partition),
+    .stat_write     (request_write),
+    .stat_addr      (request_addr),
+    .stat_wdata     (request_wdata),
+    .chain_answer   (column_answer[0]),
+    .chain_rdata    (column_rdata[0])
   );
+
+  // Control stages
+  dtuq_control_column u_control0 (
+    .clk                 (clk),
+    .rst_n               (column_rst_n[0]),
+    .west_stat_valid     (request_valid),
+    .west_stat_partition (request_partition),
+    .west_stat_write     (request_write),
+    .west_stat_addr      (request_addr),
+    .west_stat_wdata     (request_wdata),
+    .stat_valid          (column_stat_valid[0]),
+    .stat_partition      (column_stat_partition[0]),
+    .stat_write          (column_stat_write[0]),
+    .stat_addr           (column_stat_addr[0]),
+    .stat_wdata          (column_stat_wdata[0]),
+    .south_stat_rvalid   (pair_stat_rvalid[0]),
+    .south_stat_rdata    (pair_stat_rdata[0*32 +: 32]),
+    .north_stat_rvalid   (pair_stat_rvalid[4]),
+    .north_stat_rdata    (pair_stat_rdata[4*32 +: 32]),
+    .east_answer         (column_answer[1]),
+    .east_rdata          (column_rdata[1]),
+    .answer              (column_answer[0]),
+    .answer_rdata        (column_rdata[0]),
+    .west_sw_valid       (arm_valid),
+    .west_sw_line        (arm_line),
+    .west_sw_count       (arm_count),
+    .sw_valid            (column_sw_valid[0]),
+    .sw_line             (column_sw_line[0]),
+    .sw_count            (column_sw_count[0]),
+    .west_olr_valid      (olr_word_valid),
+    .west_olr_line       (olr_word_line),
+    .west_olr_addr       (olr_word_addr),
+    .west_olr_data       (olr_word_data),
+    .west_olr_ready      (column_olr_accept[0]),
+    .olr_valid           (column_olr_valid[0]),
+    .olr_line            (column_olr_line[0]),
+    .olr_addr            (column_olr_addr[0]),
+    .olr_data            (column_olr_data[0]),
+    .olr_ready           (column_olr_ready[0])
+  );
+
+  dtuq_control_column u_control1 (
+    .clk                 (clk),
+    .rst_n               (column_rst_n[1]),
+    .west_stat_valid     (column_stat_valid[0]),
+    .west_stat_partition (column_stat_partition[0]),
+    .west_stat_write     (column_stat_write[0]),
+    .west_stat_addr      (column_stat_addr[0]),
+    .west_stat_wdata     (column_stat_wdata[0]),
+    .stat_valid          (column_stat_valid[1]),
+    .stat_partition      (column_stat_partition[1]),
+    .stat_write          (column_stat_write[1]),
+    .stat_addr           (column_stat_addr[1]),
+    .stat_wdata          (column_stat_wdata[1]),
+    .south_stat_rvalid   (pair_stat_rvalid[1]),
+    .south_stat_rdata    (pair_stat_rdata[1*32 +: 32]),
+    .north_stat_rvalid   (pair_stat_rvalid[5]),
+    .north_stat_rdata    (pair_stat_rdata[5*32 +: 32]),
+    .east_answer         (column_answer[2]),
+    .east_rdata          (column_rdata[2]),
+    .answer              (column_answer[1]),
+    .answer_rdata        (column_rdata[1]),
+    .west_sw_valid       (column_sw_valid[0]),
+    .west_sw_line        (column_sw_line[0]),
+    .west_sw_count       (column_sw_count[0]),
+    .sw_valid            (column_sw_valid[1]),
+    .sw_line             (column_sw_line[1]),
+    .sw_count            (column_sw_count[1]),
+    .west_olr_valid      (olr_east_valid[0]),
+    .west_olr_line       (column_olr_line[0]),
+    .west_olr_addr       (column_olr_addr[0]),
+    .west_olr_data       (column_olr_data[0]),
+    .west_olr_ready      (column_olr_accept[1]),
+    .olr_valid           (column_olr_valid[1]),
+    .olr_line            (column_olr_line[1]),
+    .olr_addr            (column_olr_addr[1]),
+    .olr_data            (column_olr_data[1]),
+    .olr_ready           (column_olr_ready[1])
+  );
+
+  dtuq_control_column u_control2 (
+    .clk                 (clk),
+    .rst_n               (column_rst_n[2]),
+    .west_stat_valid     (column_stat_valid[1]),
+    .west_stat_partition (column_stat_partition[1]),
+    .west_stat_write     (column_stat_write[1]),
+    .west_stat_addr      (column_stat_addr[1]),
+    .west_stat_wdata     (column_stat_wdata[1]),
+    .stat_valid          (column_stat_valid[2]),
+    .stat_partition      (column_stat_partition[2]),
+    .stat_write          (column_stat_write[2]),
+    .stat_addr           (column_stat_addr[2]),
+    .stat_wdata          (column_stat_wdata[2]),
+    .south_stat_rvalid   (pair_stat_rvalid[2]),
+    .south_stat_rdata    (pair_stat_rdata[2*32 +: 32]),
+    .north_stat_rvalid   (pair_stat_rvalid[6]),
+    .north_stat_rdata    (pair_stat_rdata[6*32 +: 32]),
+    .east_answer         (column_answer[3]),
+    .east_rdata          (column_rdata[3]),
+    .answer              (column_answer[2]),
+    .answer_rdata        (column_rdata[2]),
+    .west_sw_valid       (column_sw_valid[1]),
+    .west_sw_line        (column_sw_line[1]),
+    .west_sw_count       (column_sw_count[1]),
+    .sw_valid            (column_sw_valid[2]),
+    .sw_line             (column_sw_line[2]),
+    .sw_count            (column_sw_count[2]),
+    .west_olr_valid      (olr_east_valid[1]),
+    .west_olr_line       (column_olr_line[1]),
+    .west_olr_addr       (column_olr_addr[1]),
+    .west_olr_data       (column_olr_data[1]),
+    .west_olr_ready      (column_olr_accept[2]),
+    .olr_valid           (column_olr_valid[2]),
+    .olr_line            (column_olr_line[2]),
+    .olr_addr            (column_olr_addr[2]),
+    .olr_data            (column_olr_data[2]),
+    .olr_ready           (column_olr_ready[2])
+  );
+
+  dtuq_control_column u_control3 (
+    .clk                 (clk),
+    .rst_n               (column_rst_n[3]),
+    .west_stat_valid     (column_stat_valid[2]),
+    .west_stat_partition (column_stat_partition[2]),
+    .west_stat_write     (column_stat_write[2]),
+    .west_stat_addr      (column_stat_addr[2]),
+    .west_stat_wdata     (column_stat_wdata[2]),
+    .stat_valid          (column_stat_valid[3]),
+    .stat_partition      (column_stat_partition[3]),
+    .stat_write          (column_stat_write[3]),
+    .stat_addr           (column_stat_addr[3]),
+    .stat_wdata          (column_stat_wdata[3]),
+    .south_stat_rvalid   (pair_stat_rvalid[3]),
+    .south_stat_rdata    (pair_stat_rdata[3*32 +: 32]),
+    .north_stat_rvalid   (pair_stat_rvalid[7]),
+    .north_stat_rdata    (pair_stat_rdata[7*32 +: 32]),
+    .east_answer         (1'b0),
+    .east_rdata          (32'd0),
+    .answer              (column_answer[3]),
+    .answer_rdata        (column_rdata[3]),
+    .west_sw_valid       (column_sw_valid[2]),
+    .west_sw_line        (column_sw_line[2]),
+    .west_sw_count       (column_sw_count[2]),
+    .sw_valid            (column_sw_valid[3]),
+    .sw_line             (column_sw_line[3]),
+    .sw_count            (column_sw_count[3]),
+    .west_olr_valid      (olr_east_valid[2]),
+    .west_olr_line       (column_olr_line[2]),
+    .west_olr_addr       (column_olr_addr[2]),
+    .west_olr_data       (column_olr_data[2]),
+    .west_olr_ready      (column_olr_accept[3]),
+    .olr_valid           (column_olr_valid[3]),
+    .olr_line            (column_olr_line[3]),
+    .olr_addr            (column_olr_addr[3]),
+    .olr_data            (column_olr_data[3]),
+    .olr_ready           (column_olr_ready[3])
+  );
+
+  assign olr_word_ready = column_olr_accept[0];
+
+  // Partition p is in column p % 4, in the south row for p < 4
+  for (genvar column = 0; column < 4; column++) begin : g_column
+    assign pair_stat_valid[column]     = column_stat_valid[column] & (column_stat_partition[column] == 3'(column));
+    assign pair_stat_valid[column + 4] = column_stat_valid[column] & (column_stat_partition[column] == 3'(column + 4));
+    assign pair_sw_valid[column]       = column_sw_valid[column] & (column_sw_line[column][3:1] == 3'(column));
+    assign pair_sw_valid[column + 4]   = column_sw_valid[column] & (column_sw_line[column][3:1] == 3'(column + 4));
+    assign olr_for_south[column]       = column_olr_line[column][3:1] == 3'(column);
+    assign olr_for_north[column]       = column_olr_line[column][3:1] == 3'(column + 4);
+    assign pair_olr_valid[column]      = column_olr_valid[column] & olr_for_south[column];
+    assign pair_olr_valid[column + 4]  = column_olr_valid[column] & olr_for_north[column];
+  end
+
+  // A word for a column further east goes on to the next stage
+  for (genvar column = 0; column < 3; column++) begin : g_olr_east
+    assign olr_east_valid[column]   = column_olr_valid[column] & !olr_for_south[column] & !olr_for_north[column];
+    assign column_olr_ready[column] = (olr_for_south[column] & pair_olr_ready[column])
+                                    | (olr_for_north[column] & pair_olr_ready[column + 4])
+                                    | (!olr_for_south[column] & !olr_for_north[column] & column_olr_accept[column + 1]);
+  end
+
+  assign column_olr_ready[3] = (olr_for_south[3] & pair_olr_ready[3]) | (olr_for_north[3] & pair_olr_ready[7]);
 
   // Partitions
 
@@ -529,17 +740,17 @@ module dtuq (
     .out_seq     (pair_out_seq[0*8 +: 8]),
     .out_data    (pair_out_data[0*128 +: 128]),
     .olr_valid   (pair_olr_valid[0]),
-    .olr_line    (pair_olr_line),
-    .olr_addr    (pair_olr_addr),
-    .olr_data    (pair_olr_data),
+    .olr_line    (column_olr_line[0][0]),
+    .olr_addr    (column_olr_addr[0]),
+    .olr_data    (column_olr_data[0]),
     .olr_ready   (pair_olr_ready[0]),
     .sw_valid    (pair_sw_valid[0]),
-    .sw_line     (pair_sw_line),
-    .sw_count    (pair_sw_count),
+    .sw_line     (column_sw_line[0][0]),
+    .sw_count    (column_sw_count[0]),
     .stat_valid  (pair_stat_valid[0]),
-    .stat_write  (pair_stat_write),
-    .stat_addr   (pair_stat_addr),
-    .stat_wdata  (pair_stat_wdata),
+    .stat_write  (column_stat_write[0]),
+    .stat_addr   (column_stat_addr[0]),
+    .stat_wdata  (column_stat_wdata[0]),
     .stat_rvalid (pair_stat_rvalid[0]),
     .stat_rdata  (pair_stat_rdata[0*32 +: 32])
   );
@@ -581,17 +792,17 @@ module dtuq (
     .out_seq     (pair_out_seq[1*8 +: 8]),
     .out_data    (pair_out_data[1*128 +: 128]),
     .olr_valid   (pair_olr_valid[1]),
-    .olr_line    (pair_olr_line),
-    .olr_addr    (pair_olr_addr),
-    .olr_data    (pair_olr_data),
+    .olr_line    (column_olr_line[1][0]),
+    .olr_addr    (column_olr_addr[1]),
+    .olr_data    (column_olr_data[1]),
     .olr_ready   (pair_olr_ready[1]),
     .sw_valid    (pair_sw_valid[1]),
-    .sw_line     (pair_sw_line),
-    .sw_count    (pair_sw_count),
+    .sw_line     (column_sw_line[1][0]),
+    .sw_count    (column_sw_count[1]),
     .stat_valid  (pair_stat_valid[1]),
-    .stat_write  (pair_stat_write),
-    .stat_addr   (pair_stat_addr),
-    .stat_wdata  (pair_stat_wdata),
+    .stat_write  (column_stat_write[1]),
+    .stat_addr   (column_stat_addr[1]),
+    .stat_wdata  (column_stat_wdata[1]),
     .stat_rvalid (pair_stat_rvalid[1]),
     .stat_rdata  (pair_stat_rdata[1*32 +: 32])
   );
@@ -633,17 +844,17 @@ module dtuq (
     .out_seq     (pair_out_seq[2*8 +: 8]),
     .out_data    (pair_out_data[2*128 +: 128]),
     .olr_valid   (pair_olr_valid[2]),
-    .olr_line    (pair_olr_line),
-    .olr_addr    (pair_olr_addr),
-    .olr_data    (pair_olr_data),
+    .olr_line    (column_olr_line[2][0]),
+    .olr_addr    (column_olr_addr[2]),
+    .olr_data    (column_olr_data[2]),
     .olr_ready   (pair_olr_ready[2]),
     .sw_valid    (pair_sw_valid[2]),
-    .sw_line     (pair_sw_line),
-    .sw_count    (pair_sw_count),
+    .sw_line     (column_sw_line[2][0]),
+    .sw_count    (column_sw_count[2]),
     .stat_valid  (pair_stat_valid[2]),
-    .stat_write  (pair_stat_write),
-    .stat_addr   (pair_stat_addr),
-    .stat_wdata  (pair_stat_wdata),
+    .stat_write  (column_stat_write[2]),
+    .stat_addr   (column_stat_addr[2]),
+    .stat_wdata  (column_stat_wdata[2]),
     .stat_rvalid (pair_stat_rvalid[2]),
     .stat_rdata  (pair_stat_rdata[2*32 +: 32])
   );
@@ -685,17 +896,17 @@ module dtuq (
     .out_seq     (pair_out_seq[3*8 +: 8]),
     .out_data    (pair_out_data[3*128 +: 128]),
     .olr_valid   (pair_olr_valid[3]),
-    .olr_line    (pair_olr_line),
-    .olr_addr    (pair_olr_addr),
-    .olr_data    (pair_olr_data),
+    .olr_line    (column_olr_line[3][0]),
+    .olr_addr    (column_olr_addr[3]),
+    .olr_data    (column_olr_data[3]),
     .olr_ready   (pair_olr_ready[3]),
     .sw_valid    (pair_sw_valid[3]),
-    .sw_line     (pair_sw_line),
-    .sw_count    (pair_sw_count),
+    .sw_line     (column_sw_line[3][0]),
+    .sw_count    (column_sw_count[3]),
     .stat_valid  (pair_stat_valid[3]),
-    .stat_write  (pair_stat_write),
-    .stat_addr   (pair_stat_addr),
-    .stat_wdata  (pair_stat_wdata),
+    .stat_write  (column_stat_write[3]),
+    .stat_addr   (column_stat_addr[3]),
+    .stat_wdata  (column_stat_wdata[3]),
     .stat_rvalid (pair_stat_rvalid[3]),
     .stat_rdata  (pair_stat_rdata[3*32 +: 32])
   );
@@ -737,17 +948,17 @@ module dtuq (
     .out_seq     (pair_out_seq[4*8 +: 8]),
     .out_data    (pair_out_data[4*128 +: 128]),
     .olr_valid   (pair_olr_valid[4]),
-    .olr_line    (pair_olr_line),
-    .olr_addr    (pair_olr_addr),
-    .olr_data    (pair_olr_data),
+    .olr_line    (column_olr_line[0][0]),
+    .olr_addr    (column_olr_addr[0]),
+    .olr_data    (column_olr_data[0]),
     .olr_ready   (pair_olr_ready[4]),
     .sw_valid    (pair_sw_valid[4]),
-    .sw_line     (pair_sw_line),
-    .sw_count    (pair_sw_count),
+    .sw_line     (column_sw_line[0][0]),
+    .sw_count    (column_sw_count[0]),
     .stat_valid  (pair_stat_valid[4]),
-    .stat_write  (pair_stat_write),
-    .stat_addr   (pair_stat_addr),
-    .stat_wdata  (pair_stat_wdata),
+    .stat_write  (column_stat_write[0]),
+    .stat_addr   (column_stat_addr[0]),
+    .stat_wdata  (column_stat_wdata[0]),
     .stat_rvalid (pair_stat_rvalid[4]),
     .stat_rdata  (pair_stat_rdata[4*32 +: 32])
   );
@@ -789,17 +1000,17 @@ module dtuq (
     .out_seq     (pair_out_seq[5*8 +: 8]),
     .out_data    (pair_out_data[5*128 +: 128]),
     .olr_valid   (pair_olr_valid[5]),
-    .olr_line    (pair_olr_line),
-    .olr_addr    (pair_olr_addr),
-    .olr_data    (pair_olr_data),
+    .olr_line    (column_olr_line[1][0]),
+    .olr_addr    (column_olr_addr[1]),
+    .olr_data    (column_olr_data[1]),
     .olr_ready   (pair_olr_ready[5]),
     .sw_valid    (pair_sw_valid[5]),
-    .sw_line     (pair_sw_line),
-    .sw_count    (pair_sw_count),
+    .sw_line     (column_sw_line[1][0]),
+    .sw_count    (column_sw_count[1]),
     .stat_valid  (pair_stat_valid[5]),
-    .stat_write  (pair_stat_write),
-    .stat_addr   (pair_stat_addr),
-    .stat_wdata  (pair_stat_wdata),
+    .stat_write  (column_stat_write[1]),
+    .stat_addr   (column_stat_addr[1]),
+    .stat_wdata  (column_stat_wdata[1]),
     .stat_rvalid (pair_stat_rvalid[5]),
     .stat_rdata  (pair_stat_rdata[5*32 +: 32])
   );
@@ -841,17 +1052,17 @@ module dtuq (
     .out_seq     (pair_out_seq[6*8 +: 8]),
     .out_data    (pair_out_data[6*128 +: 128]),
     .olr_valid   (pair_olr_valid[6]),
-    .olr_line    (pair_olr_line),
-    .olr_addr    (pair_olr_addr),
-    .olr_data    (pair_olr_data),
+    .olr_line    (column_olr_line[2][0]),
+    .olr_addr    (column_olr_addr[2]),
+    .olr_data    (column_olr_data[2]),
     .olr_ready   (pair_olr_ready[6]),
     .sw_valid    (pair_sw_valid[6]),
-    .sw_line     (pair_sw_line),
-    .sw_count    (pair_sw_count),
+    .sw_line     (column_sw_line[2][0]),
+    .sw_count    (column_sw_count[2]),
     .stat_valid  (pair_stat_valid[6]),
-    .stat_write  (pair_stat_write),
-    .stat_addr   (pair_stat_addr),
-    .stat_wdata  (pair_stat_wdata),
+    .stat_write  (column_stat_write[2]),
+    .stat_addr   (column_stat_addr[2]),
+    .stat_wdata  (column_stat_wdata[2]),
     .stat_rvalid (pair_stat_rvalid[6]),
     .stat_rdata  (pair_stat_rdata[6*32 +: 32])
   );
@@ -893,17 +1104,17 @@ module dtuq (
     .out_seq     (pair_out_seq[7*8 +: 8]),
     .out_data    (pair_out_data[7*128 +: 128]),
     .olr_valid   (pair_olr_valid[7]),
-    .olr_line    (pair_olr_line),
-    .olr_addr    (pair_olr_addr),
-    .olr_data    (pair_olr_data),
+    .olr_line    (column_olr_line[3][0]),
+    .olr_addr    (column_olr_addr[3]),
+    .olr_data    (column_olr_data[3]),
     .olr_ready   (pair_olr_ready[7]),
     .sw_valid    (pair_sw_valid[7]),
-    .sw_line     (pair_sw_line),
-    .sw_count    (pair_sw_count),
+    .sw_line     (column_sw_line[3][0]),
+    .sw_count    (column_sw_count[3]),
     .stat_valid  (pair_stat_valid[7]),
-    .stat_write  (pair_stat_write),
-    .stat_addr   (pair_stat_addr),
-    .stat_wdata  (pair_stat_wdata),
+    .stat_write  (column_stat_write[3]),
+    .stat_addr   (column_stat_addr[3]),
+    .stat_wdata  (column_stat_wdata[3]),
     .stat_rvalid (pair_stat_rvalid[7]),
     .stat_rdata  (pair_stat_rdata[7*32 +: 32])
   );

@@ -1,4 +1,4 @@
-// OLR port slice; each word goes to the partition of its line
+// OLR port slice: the port registers of the update stream, ahead of the control chain
 module dtuq_olr_slice (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,31 +9,22 @@ module dtuq_olr_slice (
   input  logic [31:0] olr_data,
   output logic        olr_ready,
 
-  output logic [7:0]  pair_valid,
-  output logic        pair_line,
-  output logic [8:0]  pair_addr,
-  output logic [31:0] pair_data,
-  input  logic [7:0]  pair_ready
+  output logic        word_valid,
+  output logic [3:0]  word_line,
+  output logic [8:0]  word_addr,
+  output logic [31:0] word_data,
+  input  logic        word_ready
 );
 
-  logic [7:0] in_partition;
-  logic       word_valid;
-  logic [7:0] word_partition;
-
-  // The partition is decoded before the slice, so the slice drives a one-hot valid
-  assign in_partition = 8'd1 << olr_line[3:1];
-
-  dtuq_skid_slice #(.WIDTH(50)) u_slice (
+  dtuq_skid_slice #(.WIDTH(45)) u_slice (
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (olr_valid),
-    .in_payload  ({in_partition, olr_line[0], olr_addr, olr_data}),
+    .in_payload  ({olr_line, olr_addr, olr_data}),
     .in_ready    (olr_ready),
     .out_valid   (word_valid),
-    .out_payload ({word_partition, pair_line, pair_addr, pair_data}),
-    .out_ready   ((word_partition & pair_ready) != 8'd0)
+    .out_payload ({word_line, word_addr, word_data}),
+    .out_ready   (word_ready)
   );
-
-  assign pair_valid = word_partition & {8{word_valid}};
 
 endmodule

@@ -216,14 +216,23 @@ module dtuq_out_merge (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (pair_request),
-    .advance (issue),
+    .served  (pair_grant),
     .grant   (winner)
   );
+
+  // A request's word count holds while the request is up, so the count of the
+  // granted partition is taken from a copy one cycle old. The wires from the
+  // partitions then end at this register and not at the grant timer.
+  logic [55:0] offered_words;
+
+  always_ff @(posedge clk) begin
+    offered_words <= pair_words;
+  end
 
   always_comb begin
     granted_words = 7'd0;
     for (int p = 0; p < 8; p++) begin
-      granted_words = granted_words | (pair_words[7*p +: 7] & {7{pair_grant[p]}});
+      granted_words = granted_words | (offered_words[7*p +: 7] & {7{pair_grant[p]}});
     end
   end
 

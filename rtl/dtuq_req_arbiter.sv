@@ -224,13 +224,26 @@ module dtuq_req_arbiter (
     end
   end
 
+  // The granted words leave the count one cycle after the grant, which keeps the
+  // selection of the count off the subtraction. Busy holds the next grant for
+  // longer than that, so no offer is judged against the stale count.
+  logic [6:0] taken_words;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_words <= 7'd0;
+    end else begin
+      taken_words <= granted_words;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
       credit_count  <= 8'd128;
     end else begin
       credit_return <= rs_req_credit;
-      credit_count  <= credit_count - {1'b0, granted_words} + {7'd0, credit_return};
+      credit_count  <= credit_count - {1'b0, taken_words} + {7'd0, credit_return};
     end
   end
 
@@ -264,7 +277,7 @@ module dtuq_req_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (eligible),
-    .advance (issue),
+    .served  (pair_grant),
     .grant   (winner)
   );
 

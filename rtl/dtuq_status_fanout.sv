@@ -1,4 +1,4 @@
-// Status-port fan-out: one access at a time to a partition, and its answer back
+// Status-port fan-out: one access at a time into the control chain, and its answer back
 module dtuq_status_fanout (
   input  logic         clk,
   input  logic         rst_n,
@@ -12,54 +12,47 @@ module dtuq_status_fanout (
   output logic         answer,
   output logic [31:0]  answer_rdata,
 
-  output logic [7:0]   stat_valid,
+  output logic         stat_valid,
+  output logic [2:0]   stat_partition,
   output logic         stat_write,
   output logic [5:0]   stat_addr,
   output logic [31:0]  stat_wdata,
-  input  logic [7:0]   stat_rvalid,
-  input  logic [255:0] stat_rdata
+  input  logic         chain_answer,
+  input  logic [31:0]  chain_rdata
 );
 
-  logic [31:0] selected_rdata;
-
-  // Access to the partitions
+  // Access to the control chain
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stat_valid <= 8'd0;
+      stat_valid <= 1'b0;
     end else begin
-      stat_valid <= {7'd0, issue} << partition;
+      stat_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      stat_write <= write;
-      stat_addr  <= address;
-      stat_wdata <= wdata;
+      stat_partition <= partition;
+      stat_write     <= write;
+      stat_addr      <= address;
+      stat_wdata     <= wdata;
     end
   end
 
-  // Answer; only the addressed partition replies
-  always_comb begin
-    selected_rdata = 32'd0;
-    for (int p = 0; p < 8; p++) begin
-      selected_rdata = selected_rdata | (stat_rdata[32*p +: 32] & {32{stat_rvalid[p]}});
-    end
-  end
-
+  // Answer; the chain carries only the addressed partition's reply
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy   <= 1'b0;
       answer <= 1'b0;
     end else begin
       busy   <= issue | (busy & !answer);
-      answer <= stat_rvalid != 8'd0;
+      answer <= chain_answer;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stat_rvalid != 8'd0) begin
-      answer_rdata <= selected_rdata;
+    if (chain_answer) begin
+      answer_rdata <= chain_rdata;
     end
   end
 

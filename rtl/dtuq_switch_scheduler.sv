@@ -1,4 +1,4 @@
-// Switch counts per line; a write to ARM sends the line's count to its partition
+// Switch counts per line; a write to ARM sends the line and its count into the control chain
 module dtuq_switch_scheduler (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,8 +9,8 @@ module dtuq_switch_scheduler (
   input  logic [15:0] wdata,
   output logic [15:0] count_rdata,
 
-  output logic [7:0]  sw_valid,
-  output logic        sw_line,
+  output logic        sw_valid,
+  output logic [3:0]  sw_line,
   output logic [15:0] sw_count
 );
 
@@ -29,18 +29,18 @@ module dtuq_switch_scheduler (
 
   assign count_rdata = switch_count[line];
 
-  // Arm to the line's partition
+  // Arm of a line
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sw_valid <= 8'd0;
+      sw_valid <= 1'b0;
     end else begin
-      sw_valid <= {7'd0, arm_write} << line[3:1];
+      sw_valid <= arm_write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (arm_write) begin
-      sw_line  <= line[0];
+      sw_line  <= line;
       sw_count <= switch_count[line];
     end
   end

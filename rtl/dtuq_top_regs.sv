@@ -13,8 +13,8 @@ module dtuq_top_regs #(
 
   input  logic [7:0]  credit_count,
 
-  output logic [7:0]  sw_valid,
-  output logic        sw_line,
+  output logic        sw_valid,
+  output logic [3:0]  sw_line,
   output logic [15:0] sw_count
 );
 

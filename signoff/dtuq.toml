@@ -2,6 +2,11 @@
 include = "signoff/dtuq.limits.toml"
 design = "designs/dtuq.json"
 
+# The partition views; a run on a private copy of the partition names its
+# folder with -D pair_views=FOLDER.
+[vars]
+pair_views = "build/dtuq_pair/abstract"
+
 [files]
 synth = "build/dtuq/1_2_yosys.v"
 def = "build/dtuq/6_final.def"
@@ -11,9 +16,9 @@ gds = "build/dtuq/6_final.gds"
 # its own routed layout, one Liberty per corner.
 [[macro]]
 name = "dtuq_pair"
-lef = "build/dtuq_pair/abstract/dtuq_pair.lef"
+lef = "$pair_views/dtuq_pair.lef"
 gds = "build/dtuq_pair/6_final.gds"
-lib = { slow = "build/dtuq_pair/abstract/dtuq_pair_slow.lib", typical = "build/dtuq_pair/abstract/dtuq_pair_typical.lib", fast = "build/dtuq_pair/abstract/dtuq_pair_fast.lib" }
+lib = { slow = "$pair_views/dtuq_pair_slow.lib", typical = "$pair_views/dtuq_pair_typical.lib", fast = "$pair_views/dtuq_pair_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -57,6 +57,10 @@ export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 export PLACE_DENSITY        = 0.55
+# Global placement keeps no buffers of its own, and drops the regions once
+# it is done; repair_design then buffers the placed netlist.
+export GPL_KEEP_OVERFLOW     = 0
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/open_regions.tcl
 
 # placement repair, at the slow corner with both corners loaded
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/dont_use.tcl

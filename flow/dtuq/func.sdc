@@ -75,15 +75,20 @@ set_input_delay {*}$apb -min 0 $apb_in
 set_output_delay {*}$apb -max 4500 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
-# The tester uses the scan ports in shift mode only, and the chains pass
-# straight through the top from the partitions. Here they only need to stay
-# timed, so they get a small delay that leaves the cycle to the partitions.
+# The tester uses the scan ports in shift mode only, where shift.sdc times the
+# chains, and they pass straight through the top from the partitions.
 set scan_in [get_ports {scan_in[*]}]
 set scan_out [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max 100 $scan_in
 set_input_delay {*}$core -min 0 $scan_in
 set_output_delay {*}$core -max 100 $scan_out
 set_output_delay {*}$core -min 0 $scan_out
+# In functional use nothing is shifted: scan_en holds every scan flop on its
+# functional input, and no tester samples scan_out. The partition views keep
+# their scan arcs whatever scan_en is, so setup is cut on these ports and hold
+# stays checked.
+set_false_path -setup -from $scan_in
+set_false_path -setup -to $scan_out
 
 # APB handshake between pclk and clk
 # The request and acknowledge pass two-flop synchronizers, and the address,
