@@ -61,6 +61,7 @@
   "bench": {
     "top": "dtuq_tb",
     "files": [
+      "tb/fakeram_256x128.sv",
       "tb/dtuq_ref_pkg.sv",
       "tb/dtuq_tb.sv"
     ],
@@ -68,10 +69,19 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=full_load",
+      "+test=table_switch",
+      "+test=table_errors",
+      "+test=reorder",
+      "+test=timeout",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb_map"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/dtuq_ref_pkg.sv",

@@ -49,6 +49,7 @@
       "rtl/dtuq_apb_slave.sv",
       "rtl/dtuq_apb_core.sv",
       "rtl/dtuq.sv",
+      "tb/fakeram_256x128.sv",
       "tb/dtuq_ref_pkg.sv",
       "tb/dtuq_tb.sv"
     ],
@@ -56,11 +57,20 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=full_load",
+      "+test=table_switch",
+      "+test=table_errors",
+      "+test=reorder",
+      "+test=timeout",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=apb_map"
     ],
-    "instance": "dut.u_pair0"
+    "instance": "dut.u_pair0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/dtuq_ref_pkg.sv",
