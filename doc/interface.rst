@@ -218,7 +218,8 @@ started DTU never waits for credit. Each cycle with ``rs_req_credit`` high
 returns one word of credit. The count never exceeds 128. While the core is in
 reset no packet is started and the count is held at 128.
 
-DTUs from the eight partitions are served round robin, one whole DTU per turn.
+DTUs from the eight partitions are served round robin, one whole DTU per turn,
+among the partitions whose offered DTU the credit count covers.
 
 RS return link
 ^^^^^^^^^^^^^^
@@ -299,13 +300,17 @@ DTU output
 
 Released DTUs leave on ``dtu_out_*``, one packet per DTU, ``dtu_out_sop`` with
 ``dtu_out_seq`` on the first word and ``dtu_out_eop`` on the last, with no
-bubble between the words of a packet. Packets never interleave. For each line
+bubble between the words of a packet. Packets never interleave, and while
+further DTUs are releasable the next packet follows the last word of the
+previous one with no idle cycle. For each line
 the numbers on ``dtu_out_seq`` increase (modulo 256), and a number that was
 skipped shows as a gap. The output has no back-pressure. Partitions are served
 round robin, one DTU per turn.
 
 Release latency: when a DTU is the head of its line and no other DTU is
-contending for the same partition or the output, its first word is on
+contending for the same partition or the output (no packet of the same
+partition within 8 cycles, and no failed or dropped packet of the same line
+just before it, which adds one cycle), its first word is on
 ``dtu_out_*`` 10 cycles after the cycle in which its last word was on
 ``rs_ret_*``. The specification's bound is 12.
 
@@ -492,11 +497,17 @@ Resets
 
 ``rst_n`` resets the core domain: every partition, the arbiter, router, merge,
 scheduler, top registers, and the core side of the APB handshake's outcome.
-The SRAM contents are not cleared. While the core is in reset, and until its
+The SRAM contents are not cleared. ``rst_n`` must be held low for at least 3
+``clk`` cycles and ``presetn`` for at least 3 ``pclk`` cycles, since each passes
+a two-flop synchronizer. After a core reset, registers read their reset values:
+0 unless the register table says otherwise (the active half is 0 and
+``ACTIVE_CAPACITY`` is 0). While the core is in reset, and until its
 synchronizer and fan-out have released it (at most 4 ``clk`` cycles after
 ``rst_n`` rises), ``tone_ready``, ``olr_ready`` and ``rs_ret_credit`` are low,
 no RS request or output packet starts, and returned words are ignored. A packet
-cut off by the reset is not completed. The first access after the core reset
+cut off by the reset is not completed. These outputs are low from the 9th
+``clk`` edge after ``rst_n`` falls. The decoder may send its first return word
+in the cycle ending with the 5th ``clk`` edge after ``rst_n`` rises. The first access after the core reset
 ends is carried out normally.
 
 ``presetn`` resets the APB slave and the handshake registers on both sides. The
