@@ -15,8 +15,8 @@ help:
 	@echo "make model       the Murphi models of the reorder queue"
 	@echo "make dtuq_pair-place, dtuq-place   a level through placement repair"
 
-# every landing: sources against the limits, the bench, the partition's
-# placement and its equivalence, and the constraints of both levels
+# every landing: sources against the limits, the bench and its mutants, the
+# partition's placement and its equivalence, and the constraints of both levels
 ci: lock function dtuq_pair-place dtuq_pair-check dtuq_pair-equiv early
 
 lock:
@@ -25,17 +25,17 @@ lock:
 function: function-dtuq_pair function-dtuq
 
 function-dtuq_pair:
-	signoff run signoff/dtuq_pair.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/dtuq_pair.function
+	signoff run signoff/dtuq_pair.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/dtuq_pair.function
 
 function-dtuq:
-	signoff run signoff/dtuq.toml --only lock,design,bench -j $(SIGNOFF_THREADS) --out build/signoff/dtuq.function
+	signoff run signoff/dtuq.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/dtuq.function
 
 early: early-dtuq_pair early-dtuq
 
 early-dtuq_pair: dtuq_pair-early
 
 early-dtuq: $(dtuq_BUILD)/1_2_yosys.v
-	signoff run signoff/dtuq.toml --early $< -j $(SIGNOFF_THREADS) --out build/signoff/dtuq.early
+	signoff run signoff/dtuq.toml --early $< -j $(SIGNOFF_THREADS) --out build/signoff/dtuq.early.synth
 
 model:
 	$(MAKE) -C model

@@ -66,6 +66,29 @@ Area is the standard-cell area without taps, SRAMs or partitions.
      -
      - 18,673
      - 3,403
+   * - 5
+     - dtuq
+     - 7bfa586
+     - placement repair
+     - +126.0
+     - 0
+     - +2.5
+     -
+     -
+     - 19,951
+     - 3,810
+   * - 6
+     - dtuq_pair
+     - 9c372e8
+     - routed, GDS
+     - +39.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 23,915
+     - 3,810
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
-:doc:`003_top_first_placement`.
+:doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
+:doc:`006_pair_routed`.
