@@ -4,7 +4,7 @@ Pictor-DTUQ design review
 The plan was reviewed against the requirements alone, by reviewers who had no
 part in it, working concrete cases through it. A second review of the plan
 added S1 to S6. Each row gives the failing case, its severity, the fix, and the
-test or run that covers it. "Planned" marks a test that has not run yet.
+test or run that covers it. "Planned" marks a test or run that has not happened yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,107 +22,114 @@ test or run that covers it. "Planned" marks a test that has not run yet.
      - serious
      - W = floor(pages / pages per DTU) slots with fixed page groups, and a
        window of W numbers.
-     - Murphi models; bench reorder case with the head held back and W+1 later
-       DTUs returned (planned)
+     - Both Murphi models (the variant with more numbers than slots fails);
+       bench ``reorder``: head held back and W+1 later DTUs returned, for W of
+       4 to 32
    * - R2
      - A shared return buffer lets one line's release stall the other line and
        then the whole return link.
      - serious
      - An 8-word buffer and a credit counter per line; words of different lines
        interleave on the link.
-     - Murphi model; bench case with line 0 releasing while line 1 returns
-       (planned)
+     - Murphi message model; bench ``reorder``: lines 14 and 15, the
+       returning line takes 193 cycles with and without the other releasing
    * - R3
      - A failed DTU's uncorrected number moved the window and made good DTUs
        late.
      - serious
      - Failed DTUs are dropped and counted, never stored, and never move the
        window.
-     - Murphi model; bench case with a failed DTU 20 numbers ahead (planned)
+     - Murphi message model (the variant where a failed DTU moves the window
+       fails); bench ``reorder``: failed DTU 20 numbers ahead
    * - R4
      - The timeout fired while a retransmitted copy of the head was being
        written in place.
      - serious
      - No in-place overwrite. A slot is valid at its copy's last word, and the
        timeout waits for a copy of the head that is being written.
-     - Murphi pipeline model; bench sweep of the retransmission time against the
-       timeout (planned)
+     - Murphi pipeline model; bench ``timeout``: copy started 64 to 1 cycles
+       before the timeout
    * - R5
      - The switch was decided at two moments, so one symbol could be packed
        with both tables.
      - serious
      - One decision per symbol, at the row-0 read, with the active bit, capacity
        and status changing together.
-     - Bench table cases, and an assertion that a symbol's rows come from one
-       half (planned)
+     - Bench ``table_switch``: arms from 303 cycles before to 41 cycles after
+       the end of the previous symbol, each symbol's bytes against the model;
+       assertion in the table store
    * - R6
      - A 32-bit OLR word written alone into a maskless SRAM overwrote 24 other
        entries.
      - serious
      - OLR rows of four words are gathered and written whole. With S5 the table
        is written in address order, so no read-modify-write is needed.
-     - Bench table cases: full download in order, and out of order refused at
-       the arm (planned)
+     - Bench ``table_switch`` (downloads in address order during bursts) and
+       ``table_errors`` (out-of-order downloads refused on all lines)
    * - R7
      - Aligned bursts offer more than the request link carries.
      - serious
      - Target: no stall up to 75% of the link; above that ``tone_ready`` paces
        the demodulator within the symbol period.
-     - Bench ``workload`` (``tone_stall_cycles``) and ``full_load`` (planned)
+     - Bench ``workload``: 0 stall cycles; ``full_load``: 7,724 cycles for a
+       symbol's bursts
    * - R8
      - A number skipped by the timeout was treated as released.
      - serious
      - A number counts as passed once the window has passed it, released or
        skipped. The frozen design drops it as a duplicate, and the late change
        gives it its own counter.
-     - Bench case: timeout skip, then the late copy (planned)
+     - Bench ``timeout``: late copy of a skipped number counted as a
+       duplicate
    * - R9
      - Top chains longer than partition chains.
      - minor
      - Chains are balanced per level; the spread over all 68 is reported.
-     - Chain check in CI, scan shift simulation (planned)
+     - Partition: 8 chains of 697 to 698 flops (run 4). Top chains and the
+       shift simulation are planned
    * - R10
      - The size was counted at synthesis but is required as placed.
      - minor
      - ``PAGES_PER_LINE`` is set from a trial run through clock tree and hold
        repair.
-     - Runs table (planned)
+     - Run 2: 21,767 cells at 32 pages after the tree and hold repair
    * - R11
      - A top clock root at the die centre cost most of the top's insertion
        share.
      - minor
      - Root at the centre of the eight partition clock pins.
-     - Top clock tree run, insertion-delay script (planned)
+     - Top clock tree run (planned)
    * - R12
      - The north band was short of horizontal tracks beside the root.
      - minor
      - Columns are combined in pairs before the root.
-     - Top global route overflow (planned)
+     - Top global route (planned)
    * - R13
      - An APB access reported an error although the core had carried it out.
      - minor
      - The core side returns the outcome with its acknowledge.
-     - Bench ``apb_reset`` run (planned)
+     - Bench ``apb_reset``: 42 writes racing 3 to 15 ns core reset pulses,
+       both outcomes seen, none illegal
    * - R14
      - In test mode the APB flops were clocked far earlier than core flops.
      - minor
      - The test clock comes from the core tree, with lockup latches between
        the groups.
-     - Shift-mode timing at the fast corner, scan shift simulation (planned)
+     - Shift-mode timing and scan shift simulation (planned)
    * - S1
      - After reset the first symbol was packed with an unwritten table, and
        every later DTU was cut in the wrong place.
      - serious
      - A per-line ``table_valid`` bit, set by the first switch. Until then
        symbols give no bytes.
-     - Bench table case: first symbol after reset (planned)
+     - Bench ``table_switch``: symbol 0 gives no bytes before the first
+       table
    * - S2
      - Early grants on the request link collided with a DTU that bubbles had
        lengthened.
      - serious
      - The next request grant waits for the current packet's last word.
-     - Bench ``workload`` and ``full_load``, with the request-link protocol
-       checker (planned)
+     - Bench ``workload`` and ``full_load`` with the request-link checker
    * - S3
      - After an error burst of more than half the number space, or a core reset
        while the far end kept counting, good DTUs were dropped as duplicates.
@@ -131,26 +138,54 @@ test or run that covers it. "Planned" marks a test that has not run yet.
        a row. The message model showed that 128 - W fails when the far end
        repeats a number late, so the count allows for a repeat up to 48 DTUs
        late.
-     - Murphi model; bench reorder case with a long error burst (planned)
+     - Murphi message model; bench ``timeout``: exact threshold, behind DTUs
+       counted, a store clears the count, a number 200 ahead released
    * - S4
      - A switch armed between bursts was dropped although its symbol was still
        far away.
      - serious
      - An arm between bursts is decided at once and row 0 is read again.
-     - Bench table case: arm between bursts (planned)
+     - Bench ``table_switch``: arms between bursts, including during the
+       other line's burst
    * - S5
      - A second bit-swap written as a partial update brought back entries of an
        older table.
      - serious
      - Every update rewrites the whole staged table in address order, and an
        arm on an incomplete table is refused.
-     - Bench table case: partial and out-of-order updates refused (planned)
+     - Bench ``table_errors``: out-of-order and partial downloads refused on
+       all 16 lines
    * - S6
      - An APB access hung while the core reset was held.
      - serious
      - The core side of the handshake is reset from ``presetn`` and answers
        with an error while the core is in reset.
-     - Bench ``core_reset`` run (planned)
+     - Bench ``core_reset``: APB accesses during the held core reset end with
+       ``apb_pslverr``
+   * - M1
+     - A late retransmitted copy cleared the resynchronization count while the
+       window stayed put, so after 128 - W further failures a new number 128
+       ahead still read as behind and was dropped (message model trace).
+     - serious
+     - The count is 81 - W, which allows a repeat up to 48 DTUs late.
+     - Murphi message model with the fix; the frozen count kept as a failing
+       variant; bench case (planned)
+   * - M2
+     - An ahead DTU decided in the cycle the head copy's last word was written
+       skipped that head (pipeline model).
+     - serious
+     - A head is empty only when it holds no DTU and no copy of its number is
+       being stored.
+     - Murphi pipeline model; bench case (planned)
+   * - M3
+     - The timeout expired in the cycle in which a copy of the head's first word
+       was accepted (pipeline model).
+     - serious
+     - The head also counts as being stored while its first word is decided.
+     - Murphi pipeline model; bench sweep around the expiry (planned)
+
+Rows M1 to M3 come from the Murphi models of the reorder queue, which were run
+against the reviewed plan before its RTL was written.
 
 Cases the review did not reach are taken up by the specification and the first
 runs: the packer's recovery after a core reset in mid-burst, bursts of the wrong
