@@ -155,9 +155,17 @@ Top level
    * - APB registers
      - APB3 slave on ``pclk``, with a request/acknowledge handshake into the
        core domain, the top registers and the partitions' status windows.
+   * - Control chain
+     - One stage per column, in the channel between the rows at the column's
+       west edge (stage 0 in the west band). Status requests, OLR words and
+       switch arms move one column east a cycle, and status answers come back
+       west, merged at each stage. No control wire then crosses more than one
+       column in a cycle.
    * - Distribution
      - Tone register slices (south band, and the channel between the rows for
-       row two), the OLR slice and the reset fan-out.
+       row two), the OLR port slice and the reset fan-out. The slices are
+       two-entry queues, so the far ``valid`` and ``ready`` wires reach only
+       their pointers and never the payload enables.
 
 The three 128-bit buses of each partition are registered in a column stage in
 the north band above the partition's column, which combines the column's two
