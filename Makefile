@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/dtuq_pair.mk
 include flow/dtuq.mk
+include scripts/checks.mk
 
 SIGNOFF_THREADS ?= 8
 
@@ -14,6 +15,8 @@ help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make model       the Murphi models of the reorder queue"
 	@echo "make dtuq_pair-place, dtuq-place   a level through placement repair"
+	@echo "make dtuq_pair-final, dtuq-final   a level to GDS"
+	@echo "make own-checks-dtuq_pair, own-checks-dtuq   the project's own sign-off scripts"
 
 # every landing: sources against the limits, the bench and its mutants, the
 # partition's placement and its equivalence, and the constraints of both levels
