@@ -307,14 +307,17 @@ module dtuq_assembler (
   end
 
   // Ring and grant invariants
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (ring_used[0] <= 8'd128);
-      assert (ring_used[1] <= 8'd128);
-      assert (!grant || (req_pending && (read_left == 7'd0)));
-      assert (!granted[0] || (complete[0] != 6'd0));
-      assert (!granted[1] || (complete[1] != 6'd0));
-    end
-  end
+  // Checked once rst_n has been high for eight edges. After a random start
+  // rst_n is itself a register that can read high before the reset has acted.
+  property after_reset(condition);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) |-> condition;
+  endproperty
+
+  assert property (after_reset(ring_used[0] <= 8'd128));
+  assert property (after_reset(ring_used[1] <= 8'd128));
+  assert property (after_reset(!grant || (req_pending && (read_left == 7'd0))));
+  assert property (after_reset(!granted[0] || (complete[0] != 6'd0)));
+  assert property (after_reset(!granted[1] || (complete[1] != 6'd0)));
 
 endmodule

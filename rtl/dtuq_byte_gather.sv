@@ -163,12 +163,15 @@ module dtuq_byte_gather (
   end
 
   // Rows leave before the next one completes
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!row_done || !row_valid || row_taken);
-      assert (!tail_load || !tail_valid || tail_taken);
-      assert (!row_done || !tail_valid || tail_taken);
-    end
-  end
+  // Checked once rst_n has been high for eight edges. After a random start
+  // rst_n is itself a register that can read high before the reset has acted.
+  property after_reset(condition);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) |-> condition;
+  endproperty
+
+  assert property (after_reset(!row_done || !row_valid || row_taken));
+  assert property (after_reset(!tail_load || !tail_valid || tail_taken));
+  assert property (after_reset(!row_done || !tail_valid || tail_taken));
 
 endmodule

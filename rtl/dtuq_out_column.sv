@@ -71,10 +71,13 @@ module dtuq_out_column #(
     bus_data <= ({128{take_south}} & south_data) | ({128{take_north}} & north_data);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(south_valid && north_valid));
-    end
-  end
+  // Checked once rst_n has been high for eight edges. After a random start
+  // rst_n is itself a register that can read high before the reset has acted.
+  property after_reset(condition);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) |-> condition;
+  endproperty
+
+  assert property (after_reset(!(south_valid && north_valid)));
 
 endmodule

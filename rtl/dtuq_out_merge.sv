@@ -250,11 +250,14 @@ module dtuq_out_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ($onehot0(column_valid));
-      assert ((pair_grant == 8'd0) || (granted_words >= 7'd4));
-    end
-  end
+  // Checked once rst_n has been high for eight edges. After a random start
+  // rst_n is itself a register that can read high before the reset has acted.
+  property after_reset(condition);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) |-> condition;
+  endproperty
+
+  assert property (after_reset($onehot0(column_valid)));
+  assert property (after_reset((pair_grant == 8'd0) || (granted_words >= 7'd4)));
 
 endmodule

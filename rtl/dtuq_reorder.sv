@@ -321,9 +321,14 @@ module dtuq_reorder #(
     out_data <= fetch_line ? ram_rdata1 : ram_rdata0;
 
   // Grant protocol
-  grant_on_offer : assert property (@(posedge clk) disable iff (!rst_n)
-    grant |-> out_request);
-  grant_after_reads : assert property (@(posedge clk) disable iff (!rst_n)
-    grant |-> !read_busy);
+  // Checked once rst_n has been high for eight edges. After a random start
+  // rst_n is itself a register that can read high before the reset has acted.
+  property after_reset(condition);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) |-> condition;
+  endproperty
+
+  grant_on_offer : assert property (after_reset(!grant || out_request));
+  grant_after_reads : assert property (after_reset(!grant || !read_busy));
 
 endmodule

@@ -349,11 +349,15 @@ module dtuq_reorder_line #(
   assign win_slots  = 6'(layout_slots);
 
   // Invariants
-  release_of_valid_head : assert property (@(posedge clk) disable iff (!rst_n)
-    release_start |-> held[0]);
-  head_copy_never_moved : assert property (@(posedge clk) disable iff (!rst_n)
-    advance |-> !head_written);
-  store_not_on_advance : assert property (@(posedge clk) disable iff (!rst_n)
-    store_start |-> !advance);
+  // Checked once rst_n has been high for eight edges. After a random start
+  // rst_n is itself a register that can read high before the reset has acted.
+  property after_reset(condition);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) |-> condition;
+  endproperty
+
+  release_of_valid_head : assert property (after_reset(!release_start || held[0]));
+  head_copy_never_moved : assert property (after_reset(!advance || !head_written));
+  store_not_on_advance : assert property (after_reset(!store_start || !advance));
 
 endmodule

@@ -291,11 +291,14 @@ module dtuq_req_arbiter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (credit_count <= 8'd128);
-      assert ($onehot0(column_valid));
-    end
-  end
+  // Checked once rst_n has been high for eight edges. After a random start
+  // rst_n is itself a register that can read high before the reset has acted.
+  property after_reset(condition);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) |-> condition;
+  endproperty
+
+  assert property (after_reset(credit_count <= 8'd128));
+  assert property (after_reset($onehot0(column_valid)));
 
 endmodule

@@ -109,7 +109,13 @@ module dtuq_return_buffer (
   assign {front_sop, front_eop, front_pass, front_seq, front_data} = front_word;
 
   // Credits bound the words in flight, so the ring never overflows
-  ring_room : assert property (@(posedge clk) disable iff (!rst_n)
-    ring_push |-> (count != 3'(ENTRIES)) || ring_pop);
+  // Checked once rst_n has been high for eight edges. After a random start
+  // rst_n is itself a register that can read high before the reset has acted.
+  property after_reset(condition);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) |-> condition;
+  endproperty
+
+  ring_room : assert property (after_reset(!ring_push || (count != 3'(ENTRIES)) || ring_pop));
 
 endmodule

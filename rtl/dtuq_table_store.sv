@@ -463,17 +463,20 @@ module dtuq_table_store (
   assign tbl_staged_capacity1 = staged_sum[1];
 
   // Invariants
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(sw_valid && arm_pending && !arm_evaluate));
-      for (int line = 0; line < 2; line++) begin
-        // a symbol's rows all come from one half
-        assert (!(issue[line] && want_row[line] != 7'd0 && fetch_half[line] != active_half[line]));
-        assert (!(redecide[line] && want[line] && want_decide[line]));
-        assert (!(fetch_request[line] && (redecide[line] || (want[line] && want_decide[line]))));
-        assert (!(symbol_start[line] && redecide[line]));
-      end
-    end
+  // Checked once rst_n has been high for eight edges. After a random start
+  // rst_n is itself a register that can read high before the reset has acted.
+  property after_reset(condition);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) |-> condition;
+  endproperty
+
+  assert property (after_reset(!(sw_valid && arm_pending && !arm_evaluate)));
+  for (genvar line = 0; line < 2; line++) begin : g_check
+    // a symbol's rows all come from one half
+    assert property (after_reset(!(issue[line] && want_row[line] != 7'd0 && fetch_half[line] != active_half[line])));
+    assert property (after_reset(!(redecide[line] && want[line] && want_decide[line])));
+    assert property (after_reset(!(fetch_request[line] && (redecide[line] || (want[line] && want_decide[line])))));
+    assert property (after_reset(!(symbol_start[line] && redecide[line])));
   end
 
 endmodule

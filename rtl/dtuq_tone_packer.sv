@@ -350,11 +350,14 @@ module dtuq_tone_packer (
   end
 
   // Invariants
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(skid_valid && tone_ready));
-      assert (!(look_valid && (look_size0 > 4'd12 || look_size1 > 4'd12)));
-    end
-  end
+  // Checked once rst_n has been high for eight edges. After a random start
+  // rst_n is itself a register that can read high before the reset has acted.
+  property after_reset(condition);
+    @(posedge clk) rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) |-> condition;
+  endproperty
+
+  assert property (after_reset(!(skid_valid && tone_ready)));
+  assert property (after_reset(!(look_valid && (look_size0 > 4'd12 || look_size1 > 4'd12))));
 
 endmodule
