@@ -69,7 +69,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=full_load",
@@ -79,7 +79,8 @@
       "+test=timeout",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb_map"
+      "+test=apb_map",
+      "+test=table_races"
     ],
     "timescale": "1ns/1ps"
   },

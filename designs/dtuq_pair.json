@@ -57,7 +57,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=full_load",
@@ -67,7 +67,8 @@
       "+test=timeout",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb_map"
+      "+test=apb_map",
+      "+test=table_races"
     ],
     "instance": "dut.u_pair0",
     "timescale": "1ns/1ps"

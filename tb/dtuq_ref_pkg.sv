@@ -94,6 +94,8 @@ package dtuq_ref_pkg;
     int copy;
     longint not_before;
     longint ready_cycle;
+    longint first_word;
+    longint last_word;
     bit racing;
     word_t words[$];
 

@@ -26,11 +26,12 @@ module dtuq_tb;
     forever #(PCLK_PERIOD_NS / 2.0) pclk_free = ~pclk_free;
   end
 
-  // In test mode the APB side runs on clk, and pclk keeps running
+  // In test mode the APB side runs on clk. pclk is then held high, so that an
+  // APB side left on pclk would see no edge at all.
   logic pclk;
   logic apb_clock;
 
-  assign pclk = pclk_free;
+  assign pclk = test_mode ? 1'b1 : pclk_free;
   assign apb_clock = test_mode ? clk : pclk_free;
 
   // Ports
@@ -203,7 +204,20 @@ module dtuq_tb;
     int gap_percent;
     bit round_first;
     bit round_last;
+    bit held_back;
   } burst_t;
+
+  // Beats of a held-back burst reach the line model only when the test
+  // replays them, once it knows whether an arm came before them.
+  typedef struct {
+    int stream;
+    int local_line;
+    bit [15:0] lane0;
+    bit [15:0] lane1;
+    bit last;
+  } held_beat_t;
+
+  held_beat_t held_beats[$];
 
   burst_t stream_queue [8][$];
   burst_t stream_burst [8];
@@ -212,6 +226,7 @@ module dtuq_tb;
   int stream_beat [8] = '{default: 0};
   int stream_gap [8] = '{default: 0};
   longint burst_first [8] = '{default: 0};
+  longint burst_last [8] = '{default: 0};
   longint line_first_beat [LINES] = '{default: 0};
   longint round_first [8] = '{default: 0};
   int next_tag [LINES] = '{default: 0};
@@ -227,16 +242,25 @@ module dtuq_tb;
     int line;
     int address;
     bit [31:0] data;
+    bit racing;
+    longint not_before;
+    longint taken;
   } olr_word_t;
 
   olr_word_t olr_queue[$];
   olr_word_t olr_current;
+  // A racing word meets an arm, so the test applies it to the model once it
+  // has read which came first.
+  olr_word_t olr_raced[$];
   bit olr_showing = 1'b0;
   int olr_gap_percent = 0;
   longint olr_first_taken = -1;
+  longint olr_waits = 0;
 
   // RS request link and decoder
   dtu_item request_packet;
+  // A packet of a line with held-back beats waits until they are replayed.
+  dtu_item request_stash[$];
   bit request_open = 1'b0;
   int request_outstanding = 0;
   int most_outstanding = 0;
@@ -322,6 +346,9 @@ module dtuq_tb;
       stream_showing[stream] = 1'b0;
     end
     olr_queue.delete();
+    olr_raced.delete();
+    held_beats.delete();
+    request_stash.delete();
     olr_showing = 1'b0;
     olr_first_taken = -1;
     request_open = 1'b0;
@@ -345,8 +372,18 @@ module dtuq_tb;
     line = 2 * stream + burst.local_line;
     lane0 = tone_lane(seed, line, burst.tag, 2 * beat);
     lane1 = tone_lane(seed, line, burst.tag, 2 * beat + 1);
-    lines[2 * stream + 1 - burst.local_line].interrupt();
-    lines[line].beat(lane0, lane1, beat == burst.last_beat);
+    if (burst.held_back) begin
+      held_beat_t held;
+      held.stream = stream;
+      held.local_line = burst.local_line;
+      held.lane0 = lane0;
+      held.lane1 = lane1;
+      held.last = beat == burst.last_beat;
+      held_beats.push_back(held);
+    end else begin
+      lines[2 * stream + 1 - burst.local_line].interrupt();
+      lines[line].beat(lane0, lane1, beat == burst.last_beat);
+    end
     if (beat == 0) begin
       burst_first[stream] = cycle;
       line_first_beat[line] = cycle;
@@ -357,6 +394,7 @@ module dtuq_tb;
     stream_beat[stream]++;
     if (stream_beat[stream] == burst.beats) begin
       stream_active[stream] = 1'b0;
+      burst_last[stream] = cycle;
       if (measuring && cycle - burst_first[stream] + 1 > longest_burst)
         longest_burst = cycle - burst_first[stream] + 1;
       if (burst.round_last) begin
@@ -406,7 +444,8 @@ module dtuq_tb;
   function automatic void drive_olr();
     if (olr_showing)
       return;
-    if (olr_queue.size() > 0 && !(olr_gap_percent > 0 && chance(olr_gap_percent))) begin
+    if (olr_queue.size() > 0 && olr_queue[0].not_before <= cycle
+        && !(olr_gap_percent > 0 && chance(olr_gap_percent))) begin
       olr_current = olr_queue.pop_front();
       olr_valid <= 1'b1;
       olr_line <= 4'(olr_current.line);
@@ -420,10 +459,21 @@ module dtuq_tb;
   endfunction
 
   // Request packets
+  function automatic bit line_held(int line);
+    foreach (held_beats[i])
+      if (2 * held_beats[i].stream + held_beats[i].local_line == line)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void finish_request(dtu_item item);
     int line;
     dtu_item want;
     line = item.line;
+    if (line_held(line)) begin
+      request_stash.push_back(item);
+      return;
+    end
     if (item.words.size() != rows_per_dtu(lines[line].dtu_bytes))
       fail($sformatf("rs_req packet of line %0d has %0d words, DTU_BYTES %0d needs %0d",
                      line, item.words.size(), lines[line].dtu_bytes, rows_per_dtu(lines[line].dtu_bytes)));
@@ -440,28 +490,34 @@ module dtuq_tb;
 
   // Round robin over the partitions, one DTU per turn. A partition whose
   // DTU was complete well before the previous packet ended must not be
-  // passed over. The check is made only with credit to spare, since a DTU
+  // passed over, if the credit left at that end already covered it. A DTU
   // that does not fit the credit may be passed over.
   localparam int REQUEST_READY_MARGIN = 30;
+  localparam int REQUEST_CREDIT_MARGIN = 2;
   localparam int OUTPUT_READY_MARGIN = 16;
 
   int request_last_partition = -1;
   longint request_last_end = 0;
   int request_outstanding_at_end = 0;
 
+  // Either line's DTU may be the one on offer, so both must fit the credit.
   function automatic longint partition_request_ready(int partition);
     longint ready;
     ready = -1;
     for (int local_line = 0; local_line < 2; local_line++) begin
       int line = 2 * partition + local_line;
-      if (lines[line].expected.size() > 0 && (ready < 0 || lines[line].expected[0].ready_cycle < ready))
+      if (lines[line].expected.size() == 0)
+        continue;
+      if (lines[line].expected[0].words.size() + request_outstanding_at_end + REQUEST_CREDIT_MARGIN > 128)
+        return -1;
+      if (ready < 0 || lines[line].expected[0].ready_cycle < ready)
         ready = lines[line].expected[0].ready_cycle;
     end
     return ready;
   endfunction
 
   function automatic void check_request_order(int partition);
-    if (request_last_partition < 0 || request_outstanding_at_end > 128 - 2 * 64)
+    if (request_last_partition < 0)
       return;
     for (int step = 1; step < 8; step++) begin
       int other;
@@ -625,6 +681,7 @@ module dtuq_tb;
     if (trace)
       note($sformatf("returned %s", item.describe()));
     return_last_word[line] = word_cycle;
+    item.last_word = word_cycle;
     if (item.racing)
       return;
     releases = queues[line].packet_end(item);
@@ -679,6 +736,7 @@ module dtuq_tb;
       return_open[line] = 1'b1;
       return_word[line] = 0;
       return_first_word[line] = cycle + 1;
+      return_current[line].first_word = cycle + 1;
       last_return_start = cycle;
       return_quiet[line] = queues[line].releases.size() == 0 && !(output_open && output_packet.line == line)
                            && return_last_word[line] + 8 < cycle + 1;
@@ -884,10 +942,16 @@ module dtuq_tb;
           take_beat(stream);
       end
       if (olr_valid && olr_ready === 1'b1) begin
-        lines[olr_current.line].olr_word(olr_current.address, olr_current.data);
+        olr_current.taken = cycle;
+        if (olr_current.racing)
+          olr_raced.push_back(olr_current);
+        else
+          lines[olr_current.line].olr_word(olr_current.address, olr_current.data);
         olr_showing = 1'b0;
         if (olr_first_taken < 0)
           olr_first_taken = cycle;
+      end else if (olr_valid) begin
+        olr_waits++;
       end
       monitor_request();
       monitor_return_credits();
@@ -1071,7 +1135,7 @@ module dtuq_tb;
 
     function automatic void queue_burst(int stream, int local_line, longint start_at = 0, int beats = BEATS,
                                         int last_beat = BEATS - 1, int gap_percent = 0,
-                                        bit round_first = 1'b0, bit round_last = 1'b0);
+                                        bit round_first = 1'b0, bit round_last = 1'b0, bit held_back = 1'b0);
       burst_t burst;
       int line;
       line = 2 * stream + local_line;
@@ -1083,6 +1147,7 @@ module dtuq_tb;
       burst.gap_percent = gap_percent;
       burst.round_first = round_first;
       burst.round_last = round_last;
+      burst.held_back = held_back;
       stream_queue[stream].push_back(burst);
     endfunction
 
@@ -1363,6 +1428,7 @@ module dtuq_tb;
       "core_reset": steps.run_core_reset();
       "apb_reset": steps.run_apb_reset();
       "apb_map": steps.run_apb_map();
+      "table_races": steps.run_table_races();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!finished) begin

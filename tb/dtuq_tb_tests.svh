@@ -429,6 +429,103 @@
     wait_released(releasing);
   endtask
 
+  // Resynchronization after a late copy cleared the count. The head n is
+  // missing, n+3 is repeated two DTUs after its failed first copy and stored,
+  // and the failures that follow run the count out. A new number 128 ahead
+  // is then taken as ahead and released, not dropped as behind.
+  task automatic resync_after_copy(int line);
+    int window;
+    int limit;
+    int next;
+    int released;
+    int lost;
+    int duplicate;
+    int failed;
+    window = queues[line].window;
+    limit = RESYNC_COUNT - window;
+    next = queues[line].next;
+    released = queues[line].released;
+    lost = queues[line].lost;
+    duplicate = queues[line].duplicate;
+    failed = queues[line].failed;
+
+    for (int seq = next; seq <= next + 4; seq++)
+      void'(send(line, seq, 1'b0));
+    void'(send(line, next + 3));
+    for (int seq = next + 5; seq < next + 4 + limit; seq++)
+      void'(send(line, seq, 1'b0));
+    window_expect_synchronized(line, 1'b1, "one failed DTU short of the limit after a stored copy");
+    void'(send(line, next + 4 + limit, 1'b0));
+    window_expect_synchronized(line, 1'b0, "at the limit after a stored copy");
+    for (int seq = next + 5 + limit; seq < next + 128; seq++)
+      void'(send(line, seq, 1'b0));
+    for (int seq = next + 128; seq < next + 128 + window; seq++)
+      void'(send(line, seq));
+    wait_released(line, 60000);
+    expect_counts(line, released + 1 + window, lost + 127, duplicate, failed + 128);
+  endtask
+
+  // The same with fewer failures: numbers 128 and 200 ahead are behind and
+  // dropped, and the line stays synchronized
+  task automatic behind_after_copy(int line, int failures);
+    int next;
+    int released;
+    int lost;
+    int duplicate;
+    int failed;
+    next = queues[line].next;
+    released = queues[line].released;
+    lost = queues[line].lost;
+    duplicate = queues[line].duplicate;
+    failed = queues[line].failed;
+
+    for (int seq = next; seq <= next + 4; seq++)
+      void'(send(line, seq, 1'b0));
+    void'(send(line, next + 3));
+    for (int seq = next + 5; seq < next + 5 + failures; seq++)
+      void'(send(line, seq, 1'b0));
+    void'(send(line, next + 128));
+    void'(send(line, next + 200));
+    window_expect_synchronized(line, 1'b1, "after numbers behind the window");
+    for (int seq = next; seq <= next + 4; seq++)
+      if (seq != next + 3)
+        void'(send(line, seq));
+    wait_released(line, 40000);
+    expect_counts(line, released + 5, lost, duplicate + 2, failed + 5 + failures);
+  endtask
+
+  // The repeat of a missing head, followed on the link with no gap by the
+  // first number ahead of the window: the head is released, not skipped
+  task automatic ahead_after_repeat(int line);
+    int window;
+    int next;
+    int released;
+    int lost;
+    int duplicate;
+    int failed;
+    dtu_item head;
+    dtu_item ahead;
+    window = queues[line].window;
+    next = queues[line].next;
+    released = queues[line].released;
+    lost = queues[line].lost;
+    duplicate = queues[line].duplicate;
+    failed = queues[line].failed;
+
+    void'(send(line, next, 1'b0));
+    for (int seq = next + 1; seq < next + window; seq++)
+      void'(send(line, seq));
+    wait_returned(line, 20000);
+    wait_cycles(50);
+    head = send(line, next);
+    ahead = send(line, next + window);
+    wait_released(line, 20000);
+    if (ahead.first_word != head.last_word + 1)
+      fail($sformatf("test set-up: line %0d seq %0d started %0d cycles after the head's last word",
+                     line, ahead.seq, ahead.first_word - head.last_word));
+    expect_counts(line, released + window + 1, lost, duplicate, failed + 1);
+  endtask
+
   task automatic expect_reorder_status(int line);
     reorder_model queue;
     string where;
@@ -462,6 +559,16 @@
     set_dtu_bytes(14, 1020);
     set_dtu_bytes(15, 1020);
     reorder_two_lines(14, 15);
+    wait_drain(5000);
+
+    // Counterexamples of the message and pipeline models, at full size and
+    // alone on the return link
+    set_dtu_bytes(1, 1020);
+    resync_after_copy(0);
+    behind_after_copy(1, 20);
+    ahead_after_repeat(0);
+    ahead_after_repeat(5);
+    ahead_after_repeat(12);
     wait_drain(5000);
     for (int line = 0; line < LINES; line++)
       expect_reorder_status(line);
@@ -499,30 +606,44 @@
       fail($sformatf("line %0d skipped two heads in %0d cycles, TIMEOUT is %0d", line, elapsed, timeout));
   endtask
 
-  // Retransmission of the head starting k cycles before the timeout
+  // Retransmission of the missing head against its timeout. The head is
+  // skipped TIMEOUT + 1 cycles after the last word of the number that started
+  // the timer, counted on rs_ret since both packets take the same path to the
+  // line's input, unless the copy's first word is there by that cycle. The
+  // copy starts from 64 cycles before the skip cycle to 4 after it, one cycle
+  // apart near it.
   task automatic timeout_sweep(int line, int timeout);
-    int sweep [6];
-    sweep = '{64, 32, 16, 8, 4, 1};
-    foreach (sweep[i]) begin
+    int offsets [$];
+    offsets = '{-64, -16, -4, -3, -2, -1, 0, 1, 2, 3, 4};
+    foreach (offsets[i]) begin
       int head;
       int lost_before;
+      int duplicate_before;
       longint last_word;
+      longint start;
       dtu_item copy;
+      string outcome;
       head = queues[line].next;
       void'(send(line, head + 1));
       wait_returned(line);
       last_word = return_last_word[line];
+      start = last_word + timeout + 1 + offsets[i];
       copy = make_copy(line, head, 1'b1, null);
       copy.racing = 1'b1;
-      push_return(copy, int'(last_word + timeout - sweep[i] - 1 - cycle));
+      push_return(copy, int'(start - 1 - cycle));
       lost_before = queues[line].lost;
+      duplicate_before = queues[line].duplicate;
       wait_released(line, 3 * timeout);
-      note($sformatf("copy of the head %0d cycles before the timeout: %s", sweep[i],
-                     queues[line].lost == lost_before ? "released" : "head skipped"));
-      if (sweep[i] >= 16 && queues[line].lost != lost_before)
-        fail($sformatf("head skipped although its copy started %0d cycles before the timeout", sweep[i]));
-      if (return_first_word[line] != last_word + timeout - sweep[i])
+      outcome = queues[line].lost == lost_before ? "released" : "head skipped";
+      note($sformatf("copy of the head %0d cycles from the skip cycle: %s", offsets[i], outcome));
+      if (copy.first_word != start)
         fail("test set-up: racing copy did not start on time");
+      if (offsets[i] <= 0 && (queues[line].lost != lost_before || queues[line].duplicate != duplicate_before))
+        fail($sformatf("copy of the head started %0d cycles before the skip cycle, and the head was skipped",
+                       -offsets[i]));
+      if (offsets[i] > 0 && (queues[line].lost != lost_before + 1 || queues[line].duplicate != duplicate_before + 1))
+        fail($sformatf("copy of the head started %0d cycles after the skip cycle, and the head was not skipped",
+                       offsets[i]));
     end
   endtask
 
@@ -613,6 +734,246 @@
       expect_reorder_status(line);
     check_line_status(8);
     check_line_status(9);
+  endtask
+
+  // Every partition downloads its first line's table back to back while that
+  // line bursts with gaps, so that row writes wait behind packer reads at
+  // random points. The tables are then switched in and packed. DTUs of 145
+  // and 146 bytes end with one or two bytes in a row of their own, which can
+  // come in the beat that fills the row before.
+  task automatic olr_pressure();
+    bit_table entries = new();
+    longint start;
+    longint waits;
+    olr_gap_percent = 0;
+    for (int stream = 0; stream < 8; stream++)
+      set_dtu_bytes(2 * stream, stream % 2 == 0 ? 145 : 146);
+    waits = olr_waits;
+    start = cycle + 10;
+    for (int stream = 0; stream < 8; stream++) begin
+      queue_burst(stream, 0, start + 400 * stream, BEATS, BEATS - 1, 10);
+      entries.random(0, 12);
+      download(2 * stream, entries);
+    end
+    wait_olr_idle(10000);
+    wait_streams_idle(20000);
+    note($sformatf("%0d cycles with an OLR word waiting during the downloads", olr_waits - waits));
+    if (olr_waits == waits)
+      fail("test set-up: no OLR word waited during the downloads");
+    for (int stream = 0; stream < 8; stream++) begin
+      check_line_status(2 * stream, 1'b0);
+      arm(2 * stream, lines[2 * stream].symbol_count);
+    end
+    for (int stream = 0; stream < 8; stream++)
+      queue_burst(stream, 0, cycle + 5);
+    wait_streams_idle(20000);
+    wait_drain(20000);
+  endtask
+
+  // In test mode the APB side runs on clk, so an access started just after a
+  // given edge reaches the core in a fixed cycle.
+  task automatic apb_write_from(longint start, bit [11:0] address, bit [31:0] data);
+    wait_until_cycle(start);
+    #(period_ns / 4.0);
+    apb_write(address, data);
+  endtask
+
+  function automatic void replay_held_beats();
+    held_beat_t held;
+    dtu_item stashed [$];
+    while (held_beats.size() > 0) begin
+      held = held_beats.pop_front();
+      lines[2 * held.stream + 1 - held.local_line].interrupt();
+      lines[2 * held.stream + held.local_line].beat(held.lane0, held.lane1, held.last);
+    end
+    stashed = request_stash;
+    request_stash.delete();
+    foreach (stashed[i])
+      finish_request(stashed[i]);
+  endfunction
+
+  function automatic bit [31:0] table_word(bit [3:0] last_entry);
+    bit [31:0] data;
+    for (int i = 0; i < 7; i++)
+      data[4 * i +: 4] = 4'(random_range(0, 12));
+    data[31:28] = last_entry;
+    return data;
+  endfunction
+
+  // Test-mode cycle offsets, from the first cycle named to the cycle of the
+  // event at partition 0: the row-0 decision after a symbol's last beat, an
+  // arm after the start of its APB write, an OLR word after its not_before,
+  // and a first beat after its start_at.
+  localparam int DECIDE_AFTER_LAST_BEAT = 6;
+  localparam int ARM_AFTER_WRITE = 12;
+  localparam int OLR_WORD_AFTER = 5;
+  localparam int BEAT_AFTER = 5;
+  localparam int SHORT_BEATS = 100;
+
+  // Arm of line 0 taken in the cycle of the row-0 decision after a short
+  // symbol, so that row 0 is read twice in a row, first from the old half and
+  // then from the new one. An OLR word of line 0 at the end of a row comes in
+  // with the arm and waits behind both reads, and a word of line 1 waits
+  // behind it. Whether the arm or the line 0 word came first is read from
+  // the armed bit.
+  task automatic arm_meets_decision(int offset);
+    bit_table entries = new();
+    olr_word_t word;
+    longint first;
+    longint last;
+    longint meet;
+    int count;
+    bit [31:0] status;
+    string outcome;
+
+    entries.random(0, 12);
+    download(0, entries);
+    wait_olr_idle(5000);
+    count = (lines[0].symbol_count + 1) & 16'hffff;
+    apb_write(switch_count_address(0), 32'(count));
+
+    first = cycle + 5;
+    queue_burst(0, 0, first, SHORT_BEATS, SHORT_BEATS - 1);
+    while (burst_first[0] <= first)
+      @(posedge clk);
+    last = burst_first[0] + SHORT_BEATS - 1;
+    meet = last + DECIDE_AFTER_LAST_BEAT + offset;
+
+    // The line 0 word ends a row, so its row write waits for the reads. The
+    // line 1 word has bit 29 set, and its entries add to the line's sum.
+    word.line = 0;
+    word.address = 4 * random_range(0, TABLE_WORDS / 4 - 1) + 3;
+    word.data = table_word(4'(random_range(0, 12)));
+    word.racing = 1'b1;
+    word.not_before = meet - OLR_WORD_AFTER;
+    olr_queue.push_back(word);
+    word.line = 1;
+    word.address = random_range(1, TABLE_WORDS - 1);
+    word.data = table_word(4'(2 + 4 * random_range(0, 2)));
+    word.racing = 1'b0;
+    word.not_before = meet - OLR_WORD_AFTER + 1;
+    olr_queue.push_back(word);
+    apb_write_from(meet - ARM_AFTER_WRITE, ADDRESS_ARM, 32'd0);
+    wait_stream_idle(0, 2000);
+    wait_olr_idle(2000);
+    if (burst_last[0] != last || olr_raced.size() != 1 || olr_raced[0].taken != meet - OLR_WORD_AFTER + 1)
+      fail("test set-up: the short symbol or the OLR words were not taken on time");
+
+    apb_read(line_address(0, REG_SWITCH_STATUS), status);
+    word = olr_raced.pop_front();
+    if (status[2]) begin
+      if (!lines[0].arm(count))
+        fail("test set-up: arm refused by the model");
+      lines[0].olr_word(word.address, word.data);
+    end else begin
+      lines[0].olr_word(word.address, word.data);
+      if (lines[0].arm(count))
+        fail("test set-up: arm accepted by the model");
+    end
+    outcome = status[2] ? "taken" : "refused";
+    note($sformatf("arm %0d cycles from the row-0 decision: %s", offset, outcome));
+
+    queue_burst(0, 0, cycle + 5, 16, 15);
+    wait_drain(2000);
+    check_line_status(0, 1'b0);
+    check_line_status(1, 1'b0);
+  endtask
+
+  // Arm of line 0 between bursts, after the row-0 read of the coming symbol,
+  // with the symbol's first beat reaching the packer around the arm. A beat
+  // after the arm must wait for row 0 of the new half. The beats are held
+  // back from the model until the active bit shows whether the switch came
+  // before them.
+  task automatic arm_meets_first_beat(int offset);
+    bit_table entries = new();
+    longint start;
+    int count;
+    bit [31:0] old_status;
+    bit [31:0] new_status;
+    longint beat_start;
+    string outcome;
+
+    if (!lines[0].staged_complete()) begin
+      entries.random(0, 12);
+      download(0, entries);
+      wait_olr_idle(5000);
+    end
+    count = (lines[0].symbol_count + 1) & 16'hffff;
+    apb_write(switch_count_address(0), 32'(count));
+    queue_burst(0, 0, cycle + 5, SHORT_BEATS, SHORT_BEATS - 1);
+    wait_stream_idle(0, 1000);
+    wait_cycles(30);
+    apb_read(line_address(0, REG_SWITCH_STATUS), old_status);
+
+    start = cycle + 10;
+    beat_start = start + ARM_AFTER_WRITE - BEAT_AFTER + offset;
+    queue_burst(0, 0, beat_start, SHORT_BEATS, SHORT_BEATS - 1, 0, 1'b0, 1'b0, 1'b1);
+    apb_write_from(start, ADDRESS_ARM, 32'd0);
+    wait_stream_idle(0, 1000);
+    wait_cycles(30);
+    if (burst_first[0] != beat_start + 1)
+      fail("test set-up: the first beat was not taken on time");
+    apb_read(line_address(0, REG_SWITCH_STATUS), new_status);
+
+    if (new_status[0] != old_status[0]) begin
+      if (!lines[0].arm(count))
+        fail("test set-up: arm refused by the model");
+      replay_held_beats();
+    end else begin
+      replay_held_beats();
+      if (!lines[0].arm(count))
+        fail("test set-up: arm refused by the model");
+      lines[0].decide();
+    end
+    outcome = new_status[0] != old_status[0] ? "switched" : "arm too late for the symbol";
+    note($sformatf("first beat %0d cycles from the arm: %s", offset, outcome));
+    wait_drain(2000);
+    check_line_status(0, 1'b0);
+  endtask
+
+  // UPDATES_DISCARDED of both lines of partition 0 past 2,048, from words
+  // sent while the lines are armed far ahead
+  task automatic discard_many();
+    bit_table entries = new();
+    olr_word_t word;
+    for (int line = 0; line < 2; line++) begin
+      entries.random(0, 12);
+      download(line, entries);
+    end
+    wait_olr_idle(5000);
+    for (int line = 0; line < 2; line++)
+      arm(line, lines[line].symbol_count + 1000);
+    for (int i = 0; i < 2100; i++)
+      for (int line = 0; line < 2; line++) begin
+        word.line = line;
+        word.address = i % TABLE_WORDS;
+        word.data = random32();
+        olr_queue.push_back(word);
+      end
+    wait_olr_idle(10000);
+    for (int line = 0; line < 2; line++) begin
+      if (lines[line].updates_discarded <= 2048)
+        fail("test set-up: fewer than 2,048 words discarded");
+      check_line_status(line, 1'b0);
+    end
+  endtask
+
+  // OLR back-pressure, arms that meet the row-0 read, and discards past 2,048
+  task automatic run_table_races();
+    start_run(150000);
+    olr_pressure();
+
+    test_mode = 1'b1;
+    wait_cycles(20);
+    for (int offset = -2; offset <= 2; offset++)
+      arm_meets_decision(offset);
+    for (int offset = -1; offset <= 2; offset++)
+      arm_meets_first_beat(offset);
+    test_mode = 1'b0;
+    wait_cycles(40);
+
+    discard_many();
+    wait_drain(20000);
   endtask
 
   // Core reset alone in mid-traffic
