@@ -169,20 +169,23 @@ test or run that covers it. "Planned" marks a test or run that has not happened 
      - serious
      - The count is 81 - W, which allows a repeat up to 48 DTUs late.
      - Murphi message model with the fix; the frozen count kept as a failing
-       variant; bench case (planned)
+       variant; bench ``reorder``: the trace at full size (synchronized after
+       76 failures at W = 4, not after 77), and its converse
    * - M2
      - An ahead DTU decided in the cycle the head copy's last word was written
        skipped that head (pipeline model).
      - serious
      - A head is empty only when it holds no DTU and no copy of its number is
        being stored.
-     - Murphi pipeline model; bench case (planned)
+     - Murphi pipeline model; bench ``reorder``: an ahead DTU right behind the
+       head copy's last word, at W = 4, 16 and 32
    * - M3
      - The timeout expired in the cycle in which a copy of the head's first word
        was accepted (pipeline model).
      - serious
      - The head also counts as being stored while its first word is decided.
-     - Murphi pipeline model; bench sweep around the expiry (planned)
+     - Murphi pipeline model; bench ``timeout``: the copy's first word swept
+       cycle by cycle from 4 before to 4 after the expiry
 
 Rows M1 to M3 come from the Murphi models of the reorder queue, which were run
 against the reviewed plan before its RTL was written.
