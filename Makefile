@@ -28,10 +28,10 @@ lock:
 function: function-dtuq_pair function-dtuq
 
 function-dtuq_pair:
-	signoff run signoff/dtuq_pair.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/dtuq_pair.function
+	signoff run signoff/dtuq_pair.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/dtuq_pair.function
 
 function-dtuq:
-	signoff run signoff/dtuq.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/dtuq.function
+	signoff run signoff/dtuq.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/dtuq.function
 
 early: early-dtuq_pair early-dtuq
 
