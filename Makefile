@@ -42,3 +42,7 @@ early-dtuq: $(dtuq_BUILD)/1_2_yosys.v
 
 model:
 	$(MAKE) -C model
+
+# The placed database is written with the placed DEF, and the top's views
+# read it, so parallel runs must wait for the DEF.
+$(dtuq_pair_BUILD)/3_6_place_repair_timing.odb: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def ;
