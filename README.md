@@ -80,7 +80,7 @@ for the models. Make `build/` a link to a folder outside the checkout first.
 
 The test command, which CI runs through `.ci/run`:
 
-    make -j2 ci SIGNOFF_THREADS=7 FLOW_THREADS=7
+    make ci
 
 Other targets: `make model` (the Murphi models, outside CI),
 `make dtuq_pair-place`, `make dtuq_pair-cts`, `make dtuq-place`.
