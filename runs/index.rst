@@ -89,6 +89,51 @@ Area is the standard-cell area without taps, SRAMs or partitions.
      - 23,915
      - 3,810
 
+   * - 7
+     - dtuq
+     - cb23277+
+     - global route
+     -
+     -
+     -
+     - 30,796
+     -
+     - 22,692
+     -
+   * - 8
+     - dtuq
+     - cb23277+
+     - global route repair
+     -
+     -
+     -
+     - 1,349
+     -
+     - 44,851
+     -
+   * - 9
+     - dtuq
+     - cb23277+
+     - GDS
+     - +3.4
+     - 0
+     - +12.3
+     - 2 edges
+     - 0
+     - 24,159
+     - 4,117
+   * - 7
+     - dtuq_pair
+     - 88b34d9
+     - sign-off
+     - +39.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 23,915
+     - 3,809
+
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
-:doc:`006_pair_routed`.
+:doc:`006_pair_routed`, :doc:`007_top_route`.

@@ -13,8 +13,9 @@ five 256x128 SRAMs each) under a top level (`dtuq`).
 ## Status
 
 The design is at its trial netlist: both levels are placed at 1.0 GHz on
-their floorplans, and the partition is routed to GDS. The top is not routed
-yet and nothing is signed off: the open items stand in `signoff/pending`.
+their floorplans, and the partition is routed to GDS and through a whole
+sign-off run. The top is not routed yet and nothing is signed off: the open
+items stand in `signoff/pending`.
 Each figure names its run in [runs/index.rst](runs/index.rst), which gives
 the commit it came from; the bench figures are from the commit of this file.
 
@@ -35,6 +36,8 @@ the commit it came from; the bench figures are from the commit of this file.
 | Release cycles per full DTU | at most 64 | 64 | bench `workload` |
 | Symbol's bursts at full load | within 20,833 cycles | 7,724 | bench `full_load` |
 | Partition routed: setup / hold | met | +39.7 ps / +10.6 ps, 0 DRC, IR 0.485% | run 6 |
+| Partition whole sign-off run | SIGNOFF PASS | 27 checks pass; `record` failed on a stale pending row, since removed | run 7 |
+| Partition insertion delay / skew (own script) | 350 ps / 100 ps | 269.0 ps / 17.1 ps (slow) | run 7 |
 | Insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured yet | |
 
 Runs are listed in [runs/index.rst](runs/index.rst).
@@ -47,13 +50,16 @@ Runs are listed in [runs/index.rst](runs/index.rst).
   resynchronization count.
 - RTL of both levels at full size, `PAGES_PER_LINE` = 32 from the trial run.
 - Self-checking testbench with its reference model.
-- Partition and top flows through placement repair; partition clock tree.
+- Partition and top flows through placement repair; the partition through
+  its clock tree, routing, GDS and a whole sign-off run.
+- The project's own checks (`scripts/`): scan shift, four-state reset, clock
+  targets, IR-drop shares and flat timing, each seen to fail on a bad input.
 
 ### Open
 
-- Routing, GDS and the full sign-off run of both levels, flat timing, and the
-  project's own checks of insertion delay, skew, IR-drop shares and scan shift.
-- Coverage in CI, RTL freeze, the late ECO and the hand-off views.
+- The top's scan, clock tree, routing, GDS and whole sign-off run; flat
+  timing and the flat clock targets, which need the routed top.
+- RTL freeze, the late ECO, the hand-off views and `make signoff`.
 - Items in `signoff/pending`.
 
 ## Layout of the repository
