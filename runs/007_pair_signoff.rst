@@ -24,8 +24,13 @@ Every layout, timing, logic and function check passed. ``record`` failed
 only because the pending row that had stood for it while
 ``runs/signoff.csv`` was empty was still listed. The run wrote the figures
 (``--record``), and the row was removed in commit 88b34d9. A second whole run
-to confirm the verdict was started on that commit, and it had not finished
-when this record was written. Power and IR drop rest on the SRAM's Liberty and
+on that commit ended::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS dtuq_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+This signs off the partition alone. The top is not routed yet, so the
+design is not signed off. Power and IR drop rest on the SRAM's Liberty and
 the 3 mW per SRAM that the configuration adds, so they are estimates. The DRC
 deck treats the SRAM as a black box, since the platform has no GDS of it.
 
