@@ -340,6 +340,48 @@ at most 100 ps of skew across the flat design. The partitions' own trees aim at
 against the partitions' internal latency. SRAM clock pins join the register
 tree.
 
+The top's tree is laid out by the flow as a plan of buffers before the tree
+builder runs. A buffer at the clock pin (the port's own driver is weak) starts
+a trunk along the channel between the rows to the root at the centre of the
+partition clock pins, (205.9, 232.2) um. From the root an H-tree reaches one
+node a column, where the column's channel meets the channel between the rows,
+and from each node a line runs up and down the channel to the column's two
+partition clock pins. The last buffer of that line stands just outside the
+partition, so the partition sees a sharp edge (its own latency grows by about
+40 ps from the sharpest to the slowest edge in its model).
+
+The top's flops hang on taps. A base buffer beside the trunk where it crosses
+the channels of columns 0 and 1, and lines east of the root for columns 2 and
+3, feed a spine up and a spine down each column's channel to the north and
+south bands, and a tap in the channel between the rows. The west band has a
+tap above and one below the channel. Each of the fifteen clock gates is moved
+to the middle of its 128 to 143 flops and gets a tap of its own, from the spine
+that reaches it first. The tree builder then builds the trees behind the clock
+gates, and after that the trees of the taps, which see the gates' trees as
+delay already in place. Plan buffers stand at most 130 um apart. At the slow
+corner a stage costs 40 to 50 ps, so the partition clock pins come at about
+300 ps and the furthest gated flops of the north band at about 600 ps.
+
+Because buffers can only make a branch later, the balance works as a window.
+The latest flop of the flat design, a tap or a partition flop at 270 ps behind
+its pin, sets the end of the window, and everything must come no earlier than
+90 ps before it, 10 ps inside the skew limit. Taps, partition pins and the
+test-mode selection that come early get delay buffers until they are inside.
+The balance runs first on a trial global route after the tree and again on
+the real global route, since the plan's long wires come out 20 to 50 ps slower
+on their routes than estimated from the placement.
+
+In ``test_mode`` the APB domain takes ``clk`` through the clock selection
+beside the west band. Its ``clk`` input has a tap of its own, delayed so that
+the APB flops shift inside the same window as the core flops.
+
+The channels between the columns are kept free of cells other than the clock
+spines, their taps and end caps. A repeater there would pull every bus wire
+that crosses a row of partitions on M7 down into the channel and up again,
+which overflowed the channels beside the row-two control pins. Each wire that
+crosses a row of partitions therefore gets one strong buffer at its driver,
+just outside the partition for a partition output.
+
 Partitions use M1 and M2 rails with M5 and M6 straps, and their supply pins are
 the M6 straps. The top adds M7 straps over everything, and M8 and M9 carry the
 main grid, fed from the chip's flip-chip bumps, which we model as feed points on
@@ -349,6 +391,15 @@ as 1% inside a partition and 2% at the top, with each SRAM drawing 3 mW.
 Scan uses eight chains in each partition and four at the top, stitched by
 location after the first global placement, each level balanced within 10%. In
 ``test_mode`` the APB flops are clocked from the core tree, and a lockup latch
-sits wherever a chain passes between the two groups. Clock gates use the kit's
-ICG cell, with its test enable on ``scan_en``. Cells are LVT and RVT, with SLVT
-only where timing needs it, at most 32% of cells.
+sits wherever a chain passes between the two groups. At the top the 4,554 flops
+give four chains of 1,138 and 1,139 flops from ``scan_in[67:64]`` to
+``scan_out[67:64]``, and two of them pass between the groups, each through one
+``DLLx1`` clocked by the APB side. A chain that holds APB flops starts with
+them, so that every chain ends on a core flop and its scan output needs no
+crossing in functional use. No chain ends on the first stage of a
+synchronizer.
+
+Clock gates use the kit's ICG cell, with its test enable on ``scan_en``. The
+top's layout takes the size 4 cell for its fifteen gates, each of which drives
+128 to 143 flops. Cells are LVT and RVT, with SLVT only where timing needs it,
+at most 32% of cells.

@@ -1,4 +1,4 @@
-# dtuq_pair views for the top: the LEF, and one Liberty for each corner
+# dtuq_pair views for the top: the LEF, one Liberty for each corner, and its GDS
 
 include flow/common/stamp.mk
 include tools/flow.mk
@@ -7,6 +7,7 @@ dtuq_pair_CONFIG ?= flow/dtuq_pair/config.mk
 dtuq_pair_DESIGN ?= designs/dtuq_pair.json
 dtuq_pair_BUILD  ?= build/dtuq_pair
 DTUQ_PAIR_VIEWS  ?= $(dtuq_pair_BUILD)/abstract
+DTUQ_PAIR_GDS    ?= $(dtuq_pair_BUILD)/6_final.gds
 
 # The views come from the partition's routed layout once it exists, and
 # until then from its placement, whose clock is ideal like the top's own

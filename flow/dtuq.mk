@@ -1,4 +1,4 @@
-# dtuq: synthesis through placement repair, with the partitions as black boxes
+# dtuq: synthesis to the routed, filled GDS, with the partitions as black boxes
 
 include flow/common/stamp.mk
 include tools/flow.mk
@@ -14,7 +14,7 @@ DTUQ_SOURCES = $(dtuq_DESIGN) $(call design_list,dtuq,files) \
                $(wildcard flow/dtuq/*.sdc) $(dtuq_CONFIG) tools/synth.tcl tools/flow.mk \
                $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef $(DTUQ_PAIR_VIEWS)/dtuq_pair_slow.lib
 
-.PHONY: dtuq-synth dtuq-place dtuq-check dtuq-early dtuq-picture
+.PHONY: dtuq-synth dtuq-place dtuq-cts dtuq-route dtuq-final dtuq-check dtuq-early dtuq-picture
 
 # stamps
 $(dtuq_BUILD)/stamps/synth: FORCE $(DTUQ_PAIR_VIEW_FILES)
@@ -36,6 +36,29 @@ $(dtuq_BUILD)/3_6_place_repair_timing.def: $(dtuq_BUILD)/stamps/layout $(dtuq_BU
 	$(call lay_out,dtuq,$(dtuq_BUILD)/3_6_place_repair_timing.odb)
 	$(call export_layout,dtuq,3_6_place_repair_timing)
 
+# clock plan and tree, then setup and hold repair against the built tree
+dtuq-cts: $(dtuq_BUILD)/4_cts.def
+
+$(dtuq_BUILD)/4_cts.def: $(dtuq_BUILD)/3_6_place_repair_timing.def
+	rm -f $(dtuq_BUILD)/4_*
+	$(call orfs,dtuq) $(abspath $(dtuq_BUILD))/4_cts.odb
+	$(call export_layout,dtuq,4_cts)
+
+# global routing and its repair, fill, detailed routing
+dtuq-route: $(dtuq_BUILD)/5_route.def
+
+$(dtuq_BUILD)/5_route.def: $(dtuq_BUILD)/4_cts.def
+	$(call orfs,dtuq) $(abspath $(dtuq_BUILD))/5_route.odb $(abspath $(dtuq_BUILD))/5_route.sdc
+	$(call export_layout,dtuq,5_route)
+
+# extraction, final DEF and netlist, and the GDS merged with the cells' and
+# the partition's layouts
+dtuq-final: $(dtuq_BUILD)/6_final.gds
+
+$(dtuq_BUILD)/6_final.gds: $(dtuq_BUILD)/5_route.def $(DTUQ_PAIR_GDS)
+	$(call orfs,dtuq) $(abspath $(dtuq_BUILD))/6_final.v $(abspath $(dtuq_BUILD))/6_final.sdc \
+	    $(abspath $(dtuq_BUILD))/6_final.gds
+
 # floorplan targets of the placed top and its settings; the bad settings of the
 # test case must fail the same check
 dtuq-check: $(dtuq_BUILD)/3_6_place_repair_timing.def
@@ -51,10 +74,15 @@ dtuq-early: $(dtuq_BUILD)/3_6_place_repair_timing.def
 	signoff run signoff/dtuq.toml --early $< -D pair_views=$(DTUQ_PAIR_VIEWS) -j $(FLOW_THREADS) \
 	    --out build/signoff/dtuq.early
 
-# picture of the placed top
-dtuq-picture: doc/images/dtuq_placed.png
+# pictures of the placed and the routed top
+dtuq-picture: doc/images/dtuq_placed.png doc/images/dtuq_routed.png
 
 doc/images/dtuq_placed.png: $(dtuq_BUILD)/3_6_place_repair_timing.def
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_PNG=$@ \
+	    IMAGE_LEFS="$(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call orfs_variable,dtuq,$(name)))" \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/common/save_image.tcl
+
+doc/images/dtuq_routed.png: $(dtuq_BUILD)/6_final.gds
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(dtuq_BUILD)/6_final.def IMAGE_PNG=$@ \
 	    IMAGE_LEFS="$(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call orfs_variable,dtuq,$(name)))" \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/common/save_image.tcl

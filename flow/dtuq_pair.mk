@@ -8,7 +8,7 @@ dtuq_pair_CONFIG ?= flow/dtuq_pair/config.mk
 dtuq_pair_DESIGN ?= designs/dtuq_pair.json
 dtuq_pair_BUILD  ?= build/dtuq_pair
 
-DTUQ_PAIR_SCRIPTS = $(wildcard flow/dtuq_pair/*.tcl flow/dtuq_pair/*.sdc flow/common/check*.tcl) \
+DTUQ_PAIR_SCRIPTS = $(wildcard flow/dtuq_pair/*.tcl flow/dtuq_pair/*.sdc flow/common/check*.tcl flow/common/scan.tcl) \
                     $(dtuq_pair_CONFIG) tools/flow.mk
 DTUQ_PAIR_SOURCES = $(dtuq_pair_DESIGN) $(call design_list,dtuq_pair,files) \
                     $(wildcard flow/dtuq_pair/*.sdc) $(dtuq_pair_CONFIG) tools/synth.tcl tools/flow.mk

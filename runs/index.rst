@@ -88,40 +88,6 @@ Area is the standard-cell area without taps, SRAMs or partitions.
      - 0
      - 23,915
      - 3,810
-
-   * - 7
-     - dtuq
-     - cb23277+
-     - global route
-     -
-     -
-     -
-     - 30,796
-     -
-     - 22,692
-     -
-   * - 8
-     - dtuq
-     - cb23277+
-     - global route repair
-     -
-     -
-     -
-     - 1,349
-     -
-     - 44,851
-     -
-   * - 9
-     - dtuq
-     - cb23277+
-     - GDS
-     - +3.4
-     - 0
-     - +12.3
-     - 2 edges
-     - 0
-     - 24,159
-     - 4,117
    * - 7
      - dtuq_pair
      - 88b34d9
@@ -133,7 +99,40 @@ Area is the standard-cell area without taps, SRAMs or partitions.
      - 0
      - 23,915
      - 3,809
+   * - 8
+     - dtuq
+     - cb23277+
+     - global route
+     -
+     -
+     -
+     - 30,796
+     -
+     - 22,692
+     -
+   * - 9
+     - dtuq
+     - cb23277+
+     - global route repair
+     -
+     -
+     -
+     - 1,349
+     -
+     - 44,851
+     -
+   * - 10
+     - dtuq
+     - cb23277+
+     - GDS
+     - +49.5
+     - 0
+     - +8.3
+     - 2 edges
+     - 0
+     - 25,333
+     - 4,232
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
-:doc:`006_pair_routed`, :doc:`007_top_route`.
+:doc:`006_pair_routed`, :doc:`007_pair_signoff`, :doc:`008_top_route`.

@@ -124,7 +124,7 @@ def layer_number(name):
     return int(match.group(1)) if match else 0
 
 
-def trace_chains(design, failures):
+def trace_chains(design, failures, chains=range(CHAINS)):
     loads = {}
     outputs = {}
     for net, connections in design["nets"].items():
@@ -157,7 +157,7 @@ def trace_chains(design, failures):
 
     lengths = []
     stitched = set()
-    for chain in range(CHAINS):
+    for chain in chains:
         start = f"scan_in[{chain}]"
         net = next((n for n, c in design["nets"].items() if ("PIN", start) in c), None)
         length = 0

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Holds a placed dtuq top and its flow settings to the floorplan targets."""
+"""Holds a placed dtuq top and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import re
 import sys
 import tomllib
 
-from check_floorplan import layer_number, read_config, read_def, read_sizes
+from check_floorplan import layer_number, read_config, read_def, read_sizes, trace_chains
 
 PARTITIONS = 8
 COLUMNS = 4
 MAX_CHANNEL = 12.0
+# the top's own chains; the others pass through the partitions
+TOP_CHAINS = range(64, 68)
 PIN_SIDES = [
     (r"tone_", "south"),
     (r"(rs_req_|rs_ret_|dtu_out_)", "north"),
@@ -124,9 +126,13 @@ def main():
     if free_utilization > density:
         failures.append(f"cells fill {free_utilization:.1%} of the free core, over the placement density {density:.0%}")
 
+    # the top's scan chains
+    lengths = trace_chains(design, failures, TOP_CHAINS)
+
     widest = max(channels) if channels else float("nan")
     print(f"utilization {utilization:.1%} ({free_utilization:.1%} of the free core), {len(pairs)} partitions, "
-          f"widest channel {widest:.3f} um, {len(design['pins'])} pins, supply on {' '.join(supply_layers)}")
+          f"widest channel {widest:.3f} um, {len(design['pins'])} pins, supply on {' '.join(supply_layers)}, "
+          f"chains of {min(lengths)} to {max(lengths)} flops")
     for failure in failures[:40]:
         print("FAIL", failure)
     if len(failures) > 40:

@@ -83,17 +83,31 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into two-flop synchronizers of the domains that they reset"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer flops are scan cells that shift, so the reset pins are held by the tester"
-
 # static inputs
 [[crossing]]
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "held at one value in each mode, by case analysis in its SDC"
+
+# scan inputs in functional use
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_pair*.scan_in"]
+modes = ["func"]
+reason = "the partitions' scan inputs are read only while scan_en shifts the chains; in functional use no tester drives them"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are whole words, so the interface ignores apb_paddr[1:0]; an access starts on apb_psel and its one-cycle apb_pready ends it, so apb_penable is not needed"
+
+# The top's chains pass between the APB flops and the core flops through a
+# lockup latch, which the flow adds when it stitches them.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the APB clock and the core clock"
 
 # Scan ports are in the RTL but unconnected until the flow stitches the chains.
 [[inserted]]
@@ -105,8 +119,9 @@ reason = "scan chains are stitched by location after the first global placement"
 # The supply comes from the flip-chip bumps, 50 um apart on each rail, with
 # VDD from (12.5, 12.5) um and VSS from (37.5, 37.5) um. Each bump feeds the
 # two M9 straps of its rail under its 16 um pad, 3 um either side of its centre.
+# The SRAMs lie inside the partitions, whose power comes from their own runs
+# at 3 mW an SRAM.
 [power]
-macro_mw.fakeram_256x128 = 3.0
 sources.VDD = [
   ["M9", 9.5, 12.5], ["M9", 15.5, 12.5], ["M9", 9.5, 62.5], ["M9", 15.5, 62.5], ["M9", 9.5, 112.5], ["M9", 15.5, 112.5],
   ["M9", 9.5, 162.5], ["M9", 15.5, 162.5], ["M9", 9.5, 212.5], ["M9", 15.5, 212.5], ["M9", 9.5, 262.5], ["M9", 15.5, 262.5],

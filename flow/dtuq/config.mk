@@ -10,6 +10,7 @@ PROJECT_DIR = $(abspath $(DESIGN_DIR)/../..)
 # The partitions are black boxes here, given by the views that
 # dtuq_pair-abstract writes from the partition's own layout.
 DTUQ_PAIR_VIEWS ?= $(PROJECT_DIR)/build/dtuq_pair/abstract
+DTUQ_PAIR_GDS   ?= $(PROJECT_DIR)/build/dtuq_pair/6_final.gds
 
 # libraries
 export ASAP7_USE_VT    = LVT RVT
@@ -36,6 +37,7 @@ export POST_SYNTH_TCL = $(FLOW_COMMON)/check_constraints.tcl
 # floorplan.tcl derives the outline from the partition's size and sets
 # DIE_AREA and CORE_AREA before the floorplan is made.
 export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/placement.tcl
 # The shared macro checks take the halo from SRAM_HALO, which at this level
 # is the partitions' halo.
@@ -53,6 +55,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
@@ -67,6 +70,46 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/check_placed.tcl
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT   = 100
+# Setup repair sizes and swaps cells only. With buffering allowed, the repair
+# behind the clock tree met three near misses by rebuffering the buses and
+# added 10,000 buffers, which put the top over its cell budget.
+export SETUP_MOVE_SEQUENCE = sizeup,swap,vt_swap
+
+# clock tree
+# cts.tcl lays out the trunk, the H-tree to the partition clock pins, the
+# spines and the taps, and has the tree builder finish the taps. balance.tcl
+# then delays the early taps until every flop of the flat design lies within
+# CLOCK_SPREAD (ps) of the latest one, 10 ps inside the 100 ps skew limit.
+# The partitions' flops lie PAIR_CLOCK_LATENCY (ps, early and late, slow
+# corner) behind their clock pin, as the routed partition measures.
+export CTS_ARGS           = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+export PRE_CTS_TCL        = $(DESIGN_DIR)/cts.tcl
+export PAIR_CLOCK_LATENCY = 212 270
+export CLOCK_SPREAD       = 90
+
+# The stock repair runs before the budgets follow the tree, so it is skipped
+# and post_cts.tcl balances, reads the SDC again and repairs. SDC_FILE is
+# unset in this stage, so the SDC goes under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
+export TOP_SDC                = $(SDC_FILE)
+export SHIFT_SDC              = $(DESIGN_DIR)/shift.sdc
+
+# global routing
+# The stock repair on global-route parasitics is skipped. On the routes over
+# the partitions it asked for sharper edges on 8,300 nets and added 22,000
+# buffers, which the channels could not hold. global_route.tcl balances the
+# clock again, gives slow edges stronger drivers and repairs hold instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
+
+# detailed routing and fill
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
+
+# final
+# The GDS takes the partition's own routed GDS for its eight instances.
+export ADDITIONAL_GDS        = $(DTUQ_PAIR_GDS)
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl
 
 # The checks above write the reports that we read.
 export SKIP_REPORT_METRICS = 1

@@ -1,5 +1,5 @@
-Runs 7 to 9: top scan, clock tree and routing
-=============================================
+Runs 8 to 10: top scan, clock tree and routing
+==============================================
 
 The top went from its placement through the scan swap and stitch, the clock
 tree, global and detailed routing, fill, extraction and the GDS merge, with
@@ -53,7 +53,7 @@ the H-tree. Both were taken back.
 Routing
 -------
 
-Run 7 was the first global route. It ended after 30 rounds with::
+Run 8 was the first global route. It ended after 30 rounds with::
 
     [INFO GRT-9038] Overflow: 30796 tracks on 29047 gcell edges, 15208 edges short of tracks.
     [WARNING GRT-1285] 1517 nets must cross the edge of the area from (372.8, 237.7)
@@ -68,7 +68,7 @@ fixed cells, and each of the 2,369 wires that cross a row of partitions gets one
 strong buffer at its driver. The first global route then left 2 gcell edges
 over their free tracks.
 
-Run 8 stopped in the repair on global-route parasitics, which asked for sharper
+Run 9 stopped in the repair on global-route parasitics, which asked for sharper
 edges on 8,296 nets near the partitions::
 
     [INFO RSZ-9972] Found 8296 net(s) into or over blocks that need sharper edges.
@@ -85,9 +85,9 @@ near misses.
    :header-rows: 1
 
    * - Figure
-     - Run 7
      - Run 8
      - Run 9
+     - Run 10
    * - Stage reached
      - global route
      - global route repair
@@ -99,19 +99,45 @@ near misses.
    * - Cells, without taps and fill
      - 22,692
      - 44,851
-     - 24,159
+     - 25,333
    * - Router violations
      -
      -
      - 0
 
-Run 9 at extraction: setup +3.4 ps at the slow corner (TNS 0), hold +12.3 ps
-at the fast corner, 4,116.6 um\ :sup:`2` of cells, 3,854 hold buffers, 506
-clock buffers. The partition clock pins see 300.6 to 359.3 ps and the top's
-flops 477.5 to 601.5 ps at the slow corner. With the partition's own 212 to
-270 ps behind its pins, the latest partition flop comes at about 629 ps, over
-the 600 ps limit, and the top's latest flop at 601.5 ps. The latest tap (the
-gated bus registers of columns 2 and 3) sets the window, and the partition
-pins are delayed into it. 65 pins still break the slew limit at the slow
-corner, most at the far end of bus wires that run down the channel beside
-column 3 from a repeater in the north band.
+After global routing our step also repairs hold twice: in functional mode with
+10 ps more margin than before the routes, because extraction read up to 16 ps
+less hold than the global routes on paths from the return link's inputs, and
+in shift mode, where the APB flops take the core clock. Sizing then wins back
+the setup slack that hold buffers took on the tone inputs. A first sign-off
+run on the routed top also found six n-wells with no tap beside the partition
+clock pins: the channel blockages had kept fill out of the channels, so fill
+is now placed with them open.
+
+Run 10 at extraction: setup +49.5 ps at the slow corner (TNS 0), hold +8.3 ps
+at the fast corner, 25,333 cells and 4,231.7 um\ :sup:`2` without taps and
+fill, 5,084 hold buffers, 502 clock buffers, 0 router violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock arrival, slow corner, extracted (ps)
+     - Earliest, early derate
+     - Latest, late derate
+   * - Partition clock pins
+     - 296.8
+     - 354.1
+   * - Top flops
+     - 461.4
+     - 605.9
+   * - Partition flops, with the partition's 212 to 270 ps
+     - 509
+     - 624
+
+The latest partition flop comes at about 624 ps and the top's latest flop at
+606 ps, both over the 600 ps limit. The window is set by the latest tap (the
+gated bus registers of columns 2 and 3 in the north band) and by the pins
+themselves, which sit about 300 um of wire from the clock pin at 40 to 50 ps a
+stage. 49 pins still break the slew limit at the slow corner, most at the far
+end of bus wires that run down the channel beside column 3 from a repeater in
+the north band.
