@@ -123,7 +123,7 @@ Area is the standard-cell area without taps, SRAMs or partitions.
      -
    * - 10
      - dtuq
-     - cb23277+
+     - a824999
      - GDS
      - +49.5
      - 0

@@ -13,9 +13,10 @@ five 256x128 SRAMs each) under a top level (`dtuq`).
 ## Status
 
 The design is at its trial netlist: both levels are placed at 1.0 GHz on
-their floorplans, and the partition is routed to GDS and through a whole
-sign-off run. The top is not routed yet and nothing is signed off: the open
-items stand in `signoff/pending`.
+their floorplans. The partition is routed to GDS and passes its whole
+sign-off run. The top is routed to GDS, but its whole run is not complete and
+misses fast-corner hold, slew, port skew and one scan crossing, so the design
+is not signed off. The open items stand in `signoff/pending`.
 Each figure names its run in [runs/index.rst](runs/index.rst), which gives
 the commit it came from; the bench figures are from the commit of this file.
 
@@ -38,7 +39,10 @@ the commit it came from; the bench figures are from the commit of this file.
 | Partition routed: setup / hold | met | +39.7 ps / +10.6 ps, 0 DRC, IR 0.485% | run 6 |
 | Partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks (the partition alone; the top is not signed off) | run 7 |
 | Partition insertion delay / skew (own script) | 350 ps / 100 ps | 269.0 ps / 17.1 ps (slow) | run 7 |
-| Insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured yet | |
+| Top routed: setup / hold (flow) | met | +49.5 ps / +8.3 ps; sign-off reads hold -17.6 ps at the fast corner | run 10 |
+| Insertion delay, subsystem pin to any flop | 600 ps | about 624 ps (partition pins 354 ps + 270 ps inside), not yet measured flat | run 10 |
+| Top IR drop | 2% share | 1.02% VDD, 1.14% VSS | run 10 |
+| Top scan chains | 4, within 10% | 4 chains of 1,138 to 1,139 flops | run 10 |
 
 Runs are listed in [runs/index.rst](runs/index.rst).
 
@@ -57,8 +61,9 @@ Runs are listed in [runs/index.rst](runs/index.rst).
 
 ### Open
 
-- The top's scan, clock tree, routing, GDS and whole sign-off run; flat
-  timing and the flat clock targets, which need the routed top.
+- The top's whole sign-off run: fast-corner hold, slew at the far ends of
+  bus wires, port-register skew, one scan crossing, DRC; insertion delay
+  over 600 ps; flat timing and the flat clock targets on the routed top.
 - RTL freeze, the late ECO, the hand-off views and `make signoff`.
 - Items in `signoff/pending`.
 
