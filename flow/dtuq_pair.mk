@@ -13,7 +13,7 @@ DTUQ_PAIR_SCRIPTS = $(wildcard flow/dtuq_pair/*.tcl flow/dtuq_pair/*.sdc flow/co
 DTUQ_PAIR_SOURCES = $(dtuq_pair_DESIGN) $(call design_list,dtuq_pair,files) \
                     $(wildcard flow/dtuq_pair/*.sdc) $(dtuq_pair_CONFIG) tools/synth.tcl tools/flow.mk
 
-.PHONY: dtuq_pair-synth dtuq_pair-place dtuq_pair-cts dtuq_pair-route dtuq_pair-final \
+.PHONY: dtuq_pair-freeze-pins dtuq_pair-synth dtuq_pair-place dtuq_pair-cts dtuq_pair-route dtuq_pair-final \
         dtuq_pair-check dtuq_pair-early dtuq_pair-equiv dtuq_pair-picture
 
 # stamps
@@ -87,3 +87,11 @@ doc/images/dtuq_pair_routed.png: $(dtuq_pair_BUILD)/6_final.gds
 # the placed netlist against the RTL
 dtuq_pair-equiv: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def
 	$(call prove_equal,dtuq_pair,$(dtuq_pair_BUILD)/3_6_place_repair_timing.v)
+
+# The pins as the placed partition has them, written once at RTL freeze.
+# pins.tcl then places every pin from this file.
+dtuq_pair-freeze-pins: $(dtuq_pair_BUILD)/3_2_place_iop.tcl
+	{ echo "# Partition pins frozen at RTL freeze; written by 'make dtuq_pair-freeze-pins'"; \
+	  echo "# from the pin placement of the partition's layout run."; \
+	  grep '^place_pin ' $<; } > flow/dtuq_pair/frozen_pins.tcl
+	@grep -c '^place_pin ' flow/dtuq_pair/frozen_pins.tcl

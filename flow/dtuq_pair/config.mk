@@ -7,11 +7,12 @@ export PLATFORM        = asap7
 FLOW_COMMON = $(DESIGN_DIR)/../common
 
 # libraries
-# LVT comes first, so ties, hold buffers and the clock tree are LVT. Synthesis
-# and repair choose freely between LVT and RVT. SLVT stays out until timing
-# asks for it, to keep clear of the 32% cap. The platform's own default
-# corner is the fast one, so CORNER names the slow one for synthesis.
-export ASAP7_USE_VT    = LVT RVT
+# LVT comes first, so ties and hold buffers are LVT. Synthesis and repair
+# choose freely between LVT and RVT. SLVT is loaded for the clock tree's
+# buffers alone (post_cts.tcl), and the dont-use list below keeps every other
+# step off it, well clear of the 32% cap. The platform's own default corner is
+# the fast one, so CORNER names the slow one for synthesis.
+export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -22,7 +23,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The platform sets DONT_USE_CELLS after this file, so the flow passes this
 # list on the command line. It adds every flop that has no scan twin.
 export PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
-                            DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
+                            DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* *_ASAP7_75t_SL
 
 # synthesis
 export SDC_FILE       = $(DESIGN_DIR)/func.sdc
@@ -63,9 +64,10 @@ export IO_PLACER_V                       = M5
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/check_placed.tcl
 
 # clock tree
-# BUFx12 LVT buffers with clock wires priced on M5 give 210 to 280 ps of
-# insertion at the slow corner, derates included, under the 320 ps aim and
-# the 350 ps limit.
+# BUFx12 buffers with clock wires priced on M5, built in LVT and then swapped
+# to SLVT, give 165 to 215 ps of insertion at the slow corner, derates
+# included (210 to 270 ps in LVT). The top's tree adds about 300 ps to reach
+# the partition's clock pin, under the 600 ps cap.
 # The skew bound keeps the tree builder from spending skew on timing, because
 # the port budgets count from the mean arrival at the registers. cts.tcl takes
 # the SRAM clock pins off the net, so no macro tree is built, and post_cts.tcl

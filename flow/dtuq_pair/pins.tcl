@@ -52,6 +52,15 @@ foreach inst $srams {
 set clock_y [expr {($west_low + $west_high) / 2}]
 place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -force_to_die_boundary
 
+# Since RTL freeze every other pin stands where frozen_pins.tcl puts it, so that the
+# top and the late change meet the same pins. The regions below placed them
+# before freeze, and place them again only if that file is removed.
+set frozen [file join [file dirname [info script]] frozen_pins.tcl]
+if {[file exists $frozen]} {
+    source $frozen
+    return
+}
+
 # tones
 set_io_pin_constraint -region bottom:$south_low-$south_high \
     -pin_names [ports {tone_valid tone_line tone_last tone_data[*] tone_ready}]

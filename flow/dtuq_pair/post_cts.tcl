@@ -82,6 +82,33 @@ foreach entry $::sram_clock_pins {
     utl::info FLW 963 [format "%s/clk on a leaf buffer fed from %s, whose nearest leaf was %.1f um away." \
         [$sram getName] [$feed getName] [ord::dbu_to_microns $best]]
 }
+# The tree's buffers become SLVT, about 15% faster at the slow corner, which
+# takes that much off the insertion delay that the top adds its own to.
+set swapped 0
+set todo [list [[$block findBTerm clk] getNet]]
+set seen [dict create]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|ICG)} $master]} continue
+        if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_L$} $master -> size]} {
+            $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+            incr swapped
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend todo [$output getNet]
+            }
+        }
+    }
+}
+utl::info FLW 964 "$swapped clock tree buffers swapped to SLVT."
+
 detailed_placement
 estimate_parasitics -placement
 
