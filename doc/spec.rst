@@ -341,26 +341,30 @@ against the partitions' internal latency. SRAM clock pins join the register
 tree.
 
 The top's tree is laid out by the flow as a plan of buffers before the tree
-builder runs. A buffer at the clock pin (the port's own driver is weak) starts
-a trunk along the channel between the rows to the root at the centre of the
-partition clock pins, (205.9, 232.2) um. From the root an H-tree reaches one
-node a column, where the column's channel meets the channel between the rows,
-and from each node a line runs up and down the channel to the column's two
-partition clock pins. The last buffer of that line stands just outside the
-partition, so the partition sees a sharp edge (its own latency grows by about
-40 ps from the sharpest to the slowest edge in its model).
+builder runs. Two buffers at the clock pin (the port's own driver is weak)
+start two trunks along the channel between the rows. The first runs to the
+root at the centre of the partition clock pins, (205.9, 232.2) um, and feeds
+nothing else, because the partitions' flops are the latest of the design and
+wait for every stage of it. The root is a pair of buffers, one for each half of
+an H-tree that reaches a node in each column, where the column's channel meets
+the channel between the rows. A node is a pair of buffers too, one driving the
+clock pin of the partition above straight up the channel and one that of the
+partition below, so that no buffer of the plan drives two long wires. Every plan buffer is a ``BUFx24``
+or ``BUFx16f`` in SLVT, the only SLVT cells of the top, since SLVT is about 15%
+faster than LVT at the slow corner. Wires on M6 and M7 cost about 0.3 ps/um
+there, and each stage about 35 ps, so fewer, stronger stages serve better than
+short lines. The partition clock pins come at about 300 ps at the slow corner.
 
-The top's flops hang on taps. A base buffer beside the trunk where it crosses
-the channels of columns 0 and 1, and lines east of the root for columns 2 and
-3, feed a spine up and a spine down each column's channel to the north and
-south bands, and a tap in the channel between the rows. The west band has a
-tap above and one below the channel. Each of the fifteen clock gates is moved
-to the middle of its 128 to 143 flops and gets a tap of its own, from the spine
-that reaches it first. The tree builder then builds the trees behind the clock
-gates, and after that the trees of the taps, which see the gates' trees as
-delay already in place. Plan buffers stand at most 130 um apart. At the slow
-corner a stage costs 40 to 50 ps, so the partition clock pins come at about
-300 ps and the furthest gated flops of the north band at about 600 ps.
+The second trunk carries the top's own flops. It feeds a base buffer where it
+crosses the channels of columns 0 and 1, and at the centre a line to the bases
+of columns 2 and 3. Each base feeds a spine up and a spine down its column's
+channel to the north and south bands, and a tap in the channel between the
+rows. The west band has a tap above and one below the channel. Each of the
+fifteen clock gates is moved to the middle of its 128 to 143 flops and gets a
+tap of its own, from the spine that reaches it first. The tree builder then
+builds the trees behind the clock gates, and after that the trees of the taps,
+which see the gates' trees as delay already in place. Plan buffers on the
+spines and tap lines stand at most 130 um apart.
 
 Because buffers can only make a branch later, the balance works as a window.
 The latest flop of the flat design, a tap or a partition flop at 270 ps behind

@@ -55,8 +55,8 @@ proc balance_clock {stage} {
     # The plan buffers are kept from the repairs, but take delay buffers here.
     unset_dont_touch [get_cells clock_*]
 
-    # Each partition clock pin has a driver of its own beside it, and takes
-    # its delay buffers ahead of that driver.
+    # A partition clock pin that comes early takes its delay buffers right
+    # ahead of the pin, so that the partition still sees a sharp edge.
     set pair_pins [get_pins -of_objects [get_cells -filter "ref_name == dtuq_pair" *] -filter "name == clk"]
     set taps {}
     foreach inst [$block getInsts] {
@@ -79,9 +79,8 @@ proc balance_clock {stage} {
     utl::info FLW 974 [format "%s: latest flops at %.1f ps, window from %.1f ps." $stage $latest $target]
 
     foreach pin $pair_pins {
-        set input [get_pins clock_pair_[string range [get_full_name [get_property $pin instance]] 6 end]/A]
         while {[get_property $pin arrival_max_rise] + $internal_early < $target} {
-            pad_pin $input $pin_pad_cell
+            pad_pin $pin $pin_pad_cell
             estimate_parasitics {*}$::balance_parasitics
         }
     }

@@ -13,7 +13,9 @@ DTUQ_PAIR_VIEWS ?= $(PROJECT_DIR)/build/dtuq_pair/abstract
 DTUQ_PAIR_GDS   ?= $(PROJECT_DIR)/build/dtuq_pair/6_final.gds
 
 # libraries
-export ASAP7_USE_VT    = LVT RVT
+# SLVT is loaded for the clock plan's buffers alone (cts.tcl); the list below
+# keeps synthesis and every repair off it.
+export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef
@@ -24,7 +26,7 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(DTUQ_PAIR_VIEWS)/dtuq_pair_fast.
 # The flow passes this list as DONT_USE_CELLS at both levels. As in the
 # partitions, every flop keeps a scan twin.
 export PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
-                            DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
+                            DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* *_ASAP7_75t_SL
 
 # wire estimates, at every stage
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/upper_layer_rc.tcl
@@ -81,10 +83,11 @@ export SETUP_MOVE_SEQUENCE = sizeup,swap,vt_swap
 # then delays the early taps until every flop of the flat design lies within
 # CLOCK_SPREAD (ps) of the latest one, 10 ps inside the 100 ps skew limit.
 # The partitions' flops lie PAIR_CLOCK_LATENCY (ps, early and late, slow
-# corner) behind their clock pin, as the routed partition measures.
+# corner) behind their clock pin, as the routed partition measures (its
+# final summary: flops 164.1 to 214.3 ps, SRAMs 172.1 to 210.3 ps).
 export CTS_ARGS           = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
 export PRE_CTS_TCL        = $(DESIGN_DIR)/cts.tcl
-export PAIR_CLOCK_LATENCY = 212 270
+export PAIR_CLOCK_LATENCY = 164 214
 export CLOCK_SPREAD       = 90
 
 # The stock repair runs before the budgets follow the tree, so it is skipped
@@ -105,6 +108,15 @@ export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/global_route.tcl
 
 # detailed routing and fill
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
+
+# repair on extracted parasitics after detailed routing
+# routed_repair.tcl times the routed top with the open extractor's SPEF, as
+# sign-off does, splits the bus wires that break the slew limit, repairs hold
+# and routes the changes, for up to ROUTED_REPAIR_ROUNDS rounds.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/routed_repair.tcl
+export EXTRACT_EXE           = openroad
+export ROUTED_REPAIR_ROUNDS  = 3
+export ROUTED_HOLD_MARGIN    = 5
 
 # final
 # The GDS takes the partition's own routed GDS for its eight instances.

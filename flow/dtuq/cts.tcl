@@ -17,8 +17,11 @@ source [file join [file dirname [info script]] channels.tcl]
 open_channels
 
 # A plan buffer at x, y (um) on the given net; returns the net that it drives.
-# Buffers that drive several long wires are of the largest size.
-proc clock_buffer {name x y input {cell BUFx16f_ASAP7_75t_L}} {
+# Buffers that drive several long wires are of the largest size. The plan's
+# buffers are SLVT, which is about 15% faster than LVT at the slow corner; the
+# partitions' flops wait for every stage of the plan, under a 600 ps cap. They
+# are the only SLVT cells of the top.
+proc clock_buffer {name x y input {cell BUFx16f_ASAP7_75t_SL}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     set buffer [odb::dbInst_create $block $master $name]
@@ -75,7 +78,7 @@ set mid_y [expr {$plan(channel_y0) + $plan(y_channel) / 2}]
 set north_y [expr {$plan(north_y0) + $plan(north) / 2}]
 set south_y [expr {$plan(core_y0) + $plan(south) / 2}]
 set step 130.0
-set strong BUFx24_ASAP7_75t_L
+set strong BUFx24_ASAP7_75t_SL
 
 # The loads move from the pin's net to the taps below.
 set loads [lmap iterm [$clock_net getITerms] {
@@ -92,35 +95,35 @@ for {set column 0} {$column < 4} {incr column} {
     set channel_x($column) [expr {$plan(column_x$column) - $plan(x_channel) / 2}]
 }
 
-# Trunk along the channel between the rows, with a buffer where it crosses
-# the channels of columns 0 and 1. Its first buffer stands at the pin,
-# because the port's own driver is weak.
+# Two trunks along the channel between the rows, each one wire from a buffer
+# at the pin. The first feeds only the H-tree to the partitions, whose flops
+# are the latest in the design and wait for every stage of it. The second
+# feeds the bases of the top's flops, which hang on it where it crosses the
+# channels of columns 0 and 1 and, for columns 2 and 3, at the centre.
 set port_box [$clock_port getBBox]
 set port_x [expr {[microns [$port_box xMax]] + 1.0}]
-set trunk [clock_buffer clock_pin $port_x $mid_y $clock_net]
-set trunk [clock_line clock_trunk_0 $port_x $mid_y $channel_x(0) $mid_y $step $trunk]
-set base(0) [clock_buffer clock_base_0 $channel_x(0) $mid_y $trunk $strong]
-set trunk [clock_line clock_trunk_1 $channel_x(0) $mid_y $channel_x(1) $mid_y $step $trunk]
-set base(1) [clock_buffer clock_base_1 $channel_x(1) $mid_y $trunk $strong]
-set root [clock_line clock_root $channel_x(1) $mid_y $centre_x $mid_y $step $trunk]
+set trunk [clock_buffer clock_pin $port_x $mid_y $clock_net $strong]
+set top_trunk [clock_buffer clock_top $port_x $mid_y $clock_net $strong]
+set base(0) [clock_buffer clock_base_0 $channel_x(0) $mid_y $top_trunk $strong]
+set base(1) [clock_buffer clock_base_1 $channel_x(1) $mid_y $top_trunk $strong]
+set east [clock_buffer clock_east $centre_x $mid_y $top_trunk]
 
-# H-tree from the root to one node a column, in the channel west of the
-# column (the west band for column 0), and from each node a line to each of
-# the column's two partition clock pins, which hang on nothing else and so
-# see the earliest edge. The last buffer of each such line stands just
-# outside the partition, so that the partition sees a sharp edge, whose own
-# latency grows with the slew.
-set half(west) [clock_line clock_half_west $centre_x $mid_y [expr {($channel_x(0) + $channel_x(1)) / 2}] $mid_y $step $root]
-set half(east) [clock_line clock_half_east $centre_x $mid_y [expr {($channel_x(2) + $channel_x(3)) / 2}] $mid_y $step $root]
+# H-tree from the root to a node in each column's channel (the west band for
+# column 0) where it meets the channel between the rows. The root is a pair
+# of buffers, one for each half, and each node is a pair, one for the
+# partition above and one for the partition below, so that no buffer drives
+# two long wires. The partition clock pins hang on nothing else.
+foreach side {west east} {
+    set half_x($side) [expr {$side eq "west" ? ($channel_x(0) + $channel_x(1)) / 2 : ($channel_x(2) + $channel_x(3)) / 2}]
+    set root($side) [clock_buffer clock_root_$side $centre_x $mid_y $trunk $strong]
+    set half($side) [clock_buffer clock_half_$side $half_x($side) $mid_y $root($side) $strong]
+}
 for {set column 0} {$column < 4} {incr column} {
     set side [expr {$column < 2 ? "west" : "east"}]
-    set half_x [expr {$column < 2 ? ($channel_x(0) + $channel_x(1)) / 2 : ($channel_x(2) + $channel_x(3)) / 2}]
-    set node [clock_line clock_node_$column $half_x $mid_y $channel_x($column) $mid_y $step $half($side)]
     foreach iterm $pair_pins {
         set pair [string range [[$iterm getInst] getName] 6 end]
         if {$pair % 4 == $column} {
-            lassign [$iterm getAvgXY] found x y
-            $iterm connect [clock_line clock_pair_$pair $channel_x($column) $mid_y [expr {[microns $x] - 1.5}] [microns $y] $step $node]
+            $iterm connect [clock_buffer clock_node_$pair $channel_x($column) $mid_y $half($side) $strong]
         }
     }
 }
@@ -130,7 +133,6 @@ for {set column 0} {$column < 4} {incr column} {
 # for columns 2 and 3. Every column's channel carries a spine up and
 # down to the bands. These flops come earlier than the partitions' flops and
 # are delayed later.
-set east [clock_buffer clock_east $centre_x $mid_y $root]
 set base(2) [clock_line clock_base_2 $centre_x $mid_y $channel_x(2) $mid_y $step $east]
 set base(3) [clock_line clock_base_3 $centre_x $mid_y $channel_x(3) $mid_y $step $east]
 set taps {}
@@ -229,7 +231,9 @@ lassign [$selection getAvgXY] found x y
 set test [clock_line clock_select $channel_x(0) $mid_y [microns $x] [microns $y] $step $base(0)]
 $selection connect $test
 
-# The plan's nets are long, so they route at twice the width and spacing.
+# The plan's nets are long, so they ask for twice the width and spacing. The
+# router of this kit writes them at the least width (see tools/README.rst),
+# and global routing still reserves their room.
 create_ndr -name clock_plan -width {M4:M7 *2} -spacing {M4:M7 *2}
 foreach name $::clock_plan_cells {
     assign_ndr -ndr clock_plan -net ${name}_wire

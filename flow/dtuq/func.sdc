@@ -85,9 +85,11 @@ set_output_delay {*}$core -max 100 $scan_out
 set_output_delay {*}$core -min 0 $scan_out
 # In functional use nothing is shifted: scan_en holds every scan flop on its
 # functional input, and no tester samples scan_out. The partition views keep
-# their scan arcs whatever scan_en is, so setup is cut on these ports and hold
-# stays checked.
-set_false_path -setup -from $scan_in
+# their scan arcs whatever scan_en is, so setup is cut from these ports into
+# the partitions and from the chains to the ports, and hold stays checked.
+# The top's own chains start on APB flops, which the bound of the handshake
+# below covers.
+set_false_path -setup -from $scan_in -to [get_pins {u_pair*/scan_in[*]}]
 set_false_path -setup -to $scan_out
 
 # APB handshake between pclk and clk
