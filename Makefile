@@ -46,3 +46,37 @@ model:
 # The placed database is written with the placed DEF, and the top's views
 # read it, so parallel runs must wait for the DEF.
 $(dtuq_pair_BUILD)/3_6_place_repair_timing.odb: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def ;
+
+# Sign-off of every level from a clean checkout: both levels to GDS, the
+# sign-off command on each, then the project's own checks, which read the
+# command's parasitics and reports.
+
+.PHONY: signoff signoff-dtuq_pair signoff-dtuq handoff
+
+signoff: signoff-dtuq_pair own-checks-dtuq_pair signoff-dtuq own-checks-dtuq
+
+signoff-dtuq_pair: dtuq_pair-final
+	signoff run signoff/dtuq_pair.toml -j $(SIGNOFF_THREADS) --out $(PAIR_SIGNOFF)
+
+signoff-dtuq: dtuq-final signoff-dtuq_pair
+	signoff run signoff/dtuq.toml -D pair_views=$(DTUQ_PAIR_VIEWS) \
+	    -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF)
+
+# Hand-off views for chip integration: layout, abstract, timing views by
+# corner, netlist, sign-off parasitics by corner and the constraints, for the
+# partition and for the assembled subsystem.
+HANDOFF ?= build/handoff
+
+handoff: dtuq-final dtuq_pair-abstract dtuq-abstract
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dtuq_pair $(HANDOFF)/dtuq
+	cp $(dtuq_pair_BUILD)/6_final.gds $(HANDOFF)/dtuq_pair/dtuq_pair.gds
+	cp $(dtuq_pair_BUILD)/6_final.v $(HANDOFF)/dtuq_pair/dtuq_pair.v
+	cp $(DTUQ_PAIR_VIEW_FILES) $(HANDOFF)/dtuq_pair/
+	cp flow/dtuq_pair/func.sdc flow/dtuq_pair/shift.sdc flow/dtuq_pair/interfaces.sdc $(HANDOFF)/dtuq_pair/
+	for corner in SS FF TT; do cp $(PAIR_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/dtuq_pair/dtuq_pair_$$corner.spef; done
+	cp $(dtuq_BUILD)/6_final.gds $(HANDOFF)/dtuq/dtuq.gds
+	cp $(dtuq_BUILD)/6_final.v $(HANDOFF)/dtuq/dtuq.v
+	cp $(DTUQ_VIEW_FILES) $(HANDOFF)/dtuq/
+	cp flow/dtuq/func.sdc flow/dtuq/shift.sdc $(HANDOFF)/dtuq/
+	for corner in SS FF TT; do cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/dtuq/dtuq_$$corner.spef; done
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST

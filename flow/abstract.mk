@@ -48,3 +48,32 @@ $(DTUQ_PAIR_VIEWS)/dtuq_pair_%.lib: $(DTUQ_PAIR_VIEWS)/stamp
 
 $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef: $(DTUQ_PAIR_VIEWS)/dtuq_pair_slow.lib
 	@test -f $@
+
+# dtuq views for chip integration, made the same way from the routed top
+dtuq_CONFIG ?= flow/dtuq/config.mk
+dtuq_BUILD  ?= build/dtuq
+DTUQ_VIEWS  ?= $(dtuq_BUILD)/abstract
+
+DTUQ_VIEW_FILES = $(DTUQ_VIEWS)/dtuq.lef $(foreach corner,slow fast typical,$(DTUQ_VIEWS)/dtuq_$(corner).lib)
+
+.PHONY: dtuq-abstract
+dtuq-abstract: $(DTUQ_VIEW_FILES)
+
+$(DTUQ_VIEWS)/stamp: FORCE | $(dtuq_BUILD)/6_final.odb
+	$(call content_stamp,$(dtuq_BUILD)/6_final.odb $(dtuq_BUILD)/6_final.spef flow/common/abstract.tcl \
+	    $(wildcard flow/dtuq/*.sdc) $(DTUQ_PAIR_VIEW_FILES))
+
+# The partitions count by their own view of the same corner.
+$(DTUQ_VIEWS)/dtuq_%.lib: $(DTUQ_VIEWS)/stamp
+	@mkdir -p $(DTUQ_VIEWS)
+	env ABSTRACT_CORNER=$* \
+	    ABSTRACT_DB=$(abspath $(dtuq_BUILD)/6_final.odb) \
+	    ABSTRACT_SPEF=$(abspath $(dtuq_BUILD)/6_final.spef) \
+	    ABSTRACT_PROPAGATED=1 \
+	    ABSTRACT_SDC=$(call orfs_variable,dtuq,SDC_FILE) \
+	    ABSTRACT_LIBS="$(call orfs_variable,dtuq,$(view_libs_$*)) $(abspath $(DTUQ_PAIR_VIEWS))/dtuq_pair_$*.lib" \
+	    ABSTRACT_DIR=$(abspath $(DTUQ_VIEWS)) \
+	    $(call orfs,dtuq) run RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$*
+
+$(DTUQ_VIEWS)/dtuq.lef: $(DTUQ_VIEWS)/dtuq_slow.lib
+	@test -f $@

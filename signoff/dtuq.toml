@@ -1,6 +1,8 @@
 # dtuq: the subsystem top level with its eight partitions
 include = "signoff/dtuq.limits.toml"
 design = "designs/dtuq.json"
+# The DRC deck on the top takes most of a whole run, over the default time-outs.
+patience = 4
 
 # The partition views; a run on a private copy of the partition names its
 # folder with -D pair_views=FOLDER.
