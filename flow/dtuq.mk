@@ -56,7 +56,10 @@ $(dtuq_BUILD)/5_route.def: $(dtuq_BUILD)/4_cts.def
 # the partition's layouts
 dtuq-final: $(dtuq_BUILD)/6_final.gds
 
+# The GDS merge's layer file keeps the LEF list of its first run, and a cell
+# whose LEF it lacks is flipped about the wrong line, so it is made afresh.
 $(dtuq_BUILD)/6_final.gds: $(dtuq_BUILD)/5_route.def $(DTUQ_PAIR_GDS)
+	rm -f $(dtuq_BUILD)/objects/klayout.lyt
 	$(call orfs,dtuq) $(abspath $(dtuq_BUILD))/6_final.v $(abspath $(dtuq_BUILD))/6_final.sdc \
 	    $(abspath $(dtuq_BUILD))/6_final.gds
 

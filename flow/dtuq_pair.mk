@@ -54,7 +54,10 @@ $(dtuq_pair_BUILD)/5_route.def: $(dtuq_pair_BUILD)/4_cts.def
 # extraction, final DEF and netlist, and the GDS merged with the cells' layouts
 dtuq_pair-final: $(dtuq_pair_BUILD)/6_final.gds
 
+# The GDS merge's layer file keeps the LEF list of its first run, and a cell
+# whose LEF it lacks is flipped about the wrong line, so it is made afresh.
 $(dtuq_pair_BUILD)/6_final.gds: $(dtuq_pair_BUILD)/5_route.def
+	rm -f $(dtuq_pair_BUILD)/objects/klayout.lyt
 	$(call orfs,dtuq_pair) $(abspath $(dtuq_pair_BUILD))/6_final.v $(abspath $(dtuq_pair_BUILD))/6_final.sdc \
 	    $(abspath $(dtuq_pair_BUILD))/6_final.gds
 
