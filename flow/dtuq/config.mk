@@ -115,8 +115,9 @@ export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
 # and routes the changes, for up to ROUTED_REPAIR_ROUNDS rounds.
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/routed_repair.tcl
 export EXTRACT_EXE           = openroad
-export ROUTED_REPAIR_ROUNDS  = 3
+export ROUTED_REPAIR_ROUNDS  = 5
 export ROUTED_HOLD_MARGIN    = 5
+export ROUTED_MAX_SLEW       = 320
 
 # final
 # The GDS takes the partition's own routed GDS for its eight instances.

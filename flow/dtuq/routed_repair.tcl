@@ -25,7 +25,7 @@ proc extract_routed {script def_file spef_file log_file} {
     }
 }
 
-# Worst setup and hold over the corners, and the slew violations
+# Worst setup and hold over the corners, and the data nets over the slew limit
 proc routed_figures {} {
     set setup 1e30
     set hold 1e30
@@ -33,7 +33,24 @@ proc routed_figures {} {
         set setup [expr {min($setup, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
         set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
     }
-    list $setup $hold [sta::max_slew_violation_count]
+    list $setup $hold [dict size [slow_loads]]
+}
+
+# The input pins over the slew limit on each data net. Clock nets are left
+# to the plan and the tree, whose own limit is far tighter.
+proc slow_loads {} {
+    set block [ord::get_db_block]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set loads [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || [[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} continue
+        dict lappend loads [get_full_name $net] $pin
+    }
+    return $loads
 }
 
 # The pins of each signal net, with the places and sizes of their cells
@@ -58,30 +75,48 @@ proc pin_location {pin} {
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
-# A point over a partition moves to the middle of the nearest gap, the west
-# band or a channel between the columns.
-proc off_partitions {x y} {
+proc over_partition {x y} {
     upvar #0 dtuq_plan plan
-    set over 0
     for {set column 0} {$column < 4} {incr column} {
         if {$x < $plan(column_x$column) || $x > $plan(column_x$column) + $plan(pair_width)} continue
         foreach row_y [list $plan(row_y0) $plan(row_y1)] {
             if {$y >= $row_y && $y <= $row_y + $plan(pair_height)} {
-                set over 1
+                return 1
             }
         }
     }
-    if {!$over} {
+    return 0
+}
+
+# The place for a buffer between a driver and its loads: halfway, or where
+# halfway lies over a partition, the point in a gap (the west band, a channel
+# between the columns, the channel between the rows or the north and south
+# bands) whose longer wire, to the driver or to the loads, is shortest.
+proc split_place {driver_x driver_y load_x load_y} {
+    upvar #0 dtuq_plan plan
+    set x [expr {($driver_x + $load_x) / 2}]
+    set y [expr {($driver_y + $load_y) / 2}]
+    if {![over_partition $x $y]} {
         return [list $x $y]
     }
-    set best [expr {$plan(core_x0) + $plan(west) / 2}]
+    set columns [list [expr {$plan(core_x0) + $plan(west) / 2}]]
     for {set column 1} {$column < 4} {incr column} {
-        set gap [expr {$plan(column_x$column) - $plan(x_channel) / 2}]
-        if {abs($gap - $x) < abs($best - $x)} {
-            set best $gap
+        lappend columns [expr {$plan(column_x$column) - $plan(x_channel) / 2}]
+    }
+    set rows [list [expr {$plan(core_y0) + $plan(south) / 2}] [expr {$plan(channel_y0) + $plan(y_channel) / 2}] \
+        [expr {$plan(north_y0) + $plan(north) / 2}]]
+    set candidates [concat [lmap gap $columns { list $gap $y }] [lmap gap $rows { list $x $gap }]]
+    set best ""
+    foreach point $candidates {
+        lassign $point gap_x gap_y
+        set reach [expr {max(abs($gap_x - $driver_x) + abs($gap_y - $driver_y), \
+                             abs($gap_x - $load_x) + abs($gap_y - $load_y))}]
+        if {$best eq "" || $reach < $best_reach} {
+            set best $point
+            set best_reach $reach
         }
     }
-    list $best $y
+    return $best
 }
 
 # Loads that break the slew limit get a buffer halfway along the wire from
@@ -90,18 +125,7 @@ proc off_partitions {x y} {
 # the load behind BUFx12f.
 proc split_slow_wires {} {
     set block [ord::get_db_block]
-    with_output_to_variable text { report_check_types -max_slew -violators }
-    set loads [dict create]
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
-        set pin [get_pins -quiet $name]
-        if {![llength $pin] || [get_property $pin direction] ne "input"} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net] || [[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} continue
-        dict lappend loads [get_full_name $net] $pin
-    }
-
-    dict for {name pins} $loads {
+    dict for {name pins} [slow_loads] {
         set net [get_nets $name]
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $driver] == 1} {
@@ -114,16 +138,15 @@ proc split_slow_wires {} {
             set x [ord::dbu_to_microns [$box xCenter]]
             set y [ord::dbu_to_microns [$box yCenter]]
         }
-        set share [expr {0.5 / [llength $pins]}]
-        set x [expr {0.5 * $x}]
-        set y [expr {0.5 * $y}]
+        set load_x 0.0
+        set load_y 0.0
         foreach pin $pins {
             lassign [pin_location $pin] pin_x pin_y
-            set x [expr {$x + $share * $pin_x}]
-            set y [expr {$y + $share * $pin_y}]
+            set load_x [expr {$load_x + $pin_x / [llength $pins]}]
+            set load_y [expr {$load_y + $pin_y / [llength $pins]}]
         }
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins -location [off_partitions $x $y] \
-            -buffer_name slew_split -net_name slew_split_wire
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins \
+            -location [split_place $x $y $load_x $load_y] -buffer_name slew_split -net_name slew_split_wire
     }
 }
 
@@ -134,6 +157,10 @@ proc count_cells {pattern} {
 # The clock plan stays as built.
 set_dont_touch [get_cells clock_*]
 
+# The repair aims 10% inside the kit's 320 ps slew limit, since the last
+# round's ECO route can move a wire's end by that much.
+set_max_transition [expr {0.9 * $::env(ROUTED_MAX_SLEW)}] [current_design]
+
 # The routing step reads no dont-use list, and its repairs would take the
 # delay cells.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -142,7 +169,7 @@ for {set round 1} {1} {incr round} {
     set start [clock seconds]
     extract_routed $extract_script $def_file $spef_file $::env(LOG_DIR)/5_2_route_extract_$round.log
     lassign [routed_figures] setup hold slews
-    set line [format "Round %d: setup %.1f ps, hold %.1f ps, %d slew violations" $round $setup $hold $slews]
+    set line [format "Round %d: setup %.1f ps, hold %.1f ps, %d data nets over the slew aim" $round $setup $hold $slews]
     if {$setup >= 0 && $hold >= 0 && $slews == 0} {
         utl::info FLW 980 "$line; met."
         break
