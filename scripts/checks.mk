@@ -47,13 +47,11 @@ endef
 
 .PHONY: own-checks-dtuq_pair own-checks-dtuq \
         own-scan-dtuq_pair own-reset-dtuq_pair own-clock-dtuq_pair own-ir-dtuq_pair own-bad-dtuq_pair \
-        own-scan-dtuq own-reset-dtuq own-clock-dtuq own-ir-dtuq own-flat-dtuq
+        own-scan-dtuq own-reset-dtuq own-clock-dtuq own-ir-dtuq own-flat-dtuq own-bad-dtuq
 
 own-checks-dtuq_pair: own-scan-dtuq_pair own-reset-dtuq_pair own-clock-dtuq_pair own-ir-dtuq_pair own-bad-dtuq_pair
 
-# The top's scan, clock and IR checks read its routed layout and join this
-# list once it exists.
-own-checks-dtuq: own-reset-dtuq own-flat-dtuq
+own-checks-dtuq: own-reset-dtuq own-scan-dtuq own-clock-dtuq own-ir-dtuq own-flat-dtuq own-bad-dtuq
 
 # partition
 own-scan-dtuq_pair:
@@ -106,20 +104,24 @@ own-scan-dtuq:
 	    --out $(CHECKS_BUILD)/dtuq/scan_shift --simulate "$(SIMULATE)"
 
 # The top is timed flat with the partitions, from the subsystem clock pin.
+routed_spef = {} $(TOP_SIGNOFF)/parasitics/$(1).spef $(foreach pair,0 1 2 3 4 5 6 7,u_pair$(pair) $(PAIR_SIGNOFF)/parasitics/$(1).spef)
+
+# $(call flat_clock_targets,LOG,PARTITION_NETLIST,CORNER): one corner of the flat top
+define flat_clock_targets
+	env TARGET_LIBS="$(call check_libs,$3)" TARGET_NETLISTS="$2 $(dtuq_BUILD)/6_final.v" TARGET_TOP=dtuq \
+	    TARGET_SPEF="$(call routed_spef,$(corner_spef_$3))" TARGET_SDC=flow/dtuq/func.sdc \
+	    TARGET_CLOCK=clk TARGET_CORNER=$3 TARGET_PARTITION_PIN=clk \
+	    MAX_INSERTION_PS=$(MAX_INSERTION_TOP_PS) MAX_PARTITION_INSERTION_PS=$(MAX_INSERTION_PAIR_PS) \
+	    MAX_SKEW_PS=$(MAX_SKEW_PS) MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
+	    sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_targets.tcl > $1 2>&1; \
+	    status=$$?; grep -E '^(FIGURE|FAIL|PASS|note|latest|earliest|own|partition)' $1; exit $$status
+endef
+
 own-clock-dtuq:
 	@mkdir -p $(CHECKS_BUILD)/dtuq/clock_targets
 	failed=0; \
-	for corner in slow fast; do \
-	    spef=$$( [ $$corner = slow ] && echo SS || echo FF ); \
-	    env TARGET_LIBS="$$( [ $$corner = slow ] && echo '$(call check_libs,slow)' || echo '$(call check_libs,fast)' )" \
-	        TARGET_NETLISTS="$(dtuq_pair_BUILD)/6_final.v $(dtuq_BUILD)/6_final.v" TARGET_TOP=dtuq \
-	        TARGET_SPEF="{} $(TOP_SIGNOFF)/parasitics/$$spef.spef $(foreach pair,0 1 2 3 4 5 6 7,u_pair$(pair) $(PAIR_SIGNOFF)/parasitics/$$spef.spef)" \
-	        TARGET_SDC=flow/dtuq/func.sdc TARGET_CLOCK=clk TARGET_CORNER=$$corner \
-	        MAX_INSERTION_PS=$(MAX_INSERTION_TOP_PS) MAX_SKEW_PS=$(MAX_SKEW_PS) MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
-	        sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_targets.tcl \
-	        > $(CHECKS_BUILD)/dtuq/clock_targets/$$corner.log 2>&1 || failed=1; \
-	    grep -E '^(FIGURE|FAIL|PASS|note)' $(CHECKS_BUILD)/dtuq/clock_targets/$$corner.log; \
-	done; \
+	( $(call flat_clock_targets,$(CHECKS_BUILD)/dtuq/clock_targets/slow.log,$(dtuq_pair_BUILD)/6_final.v,slow) ) || failed=1; \
+	( $(call flat_clock_targets,$(CHECKS_BUILD)/dtuq/clock_targets/fast.log,$(dtuq_pair_BUILD)/6_final.v,fast) ) || failed=1; \
 	exit $$failed
 
 own-ir-dtuq:
@@ -165,7 +167,17 @@ own-flat-dtuq:
 	            FLAT_SDC=flow/dtuq/$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	            FLAT_TOP_TREE=$(TOP_TREE) FLAT_TOP_ESTIMATED=$(TOP_ESTIMATED) \
 	            sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
-	        grep -E '^(FIGURE|FAIL|PASS|note)' $$log; \
+	        grep -E '^(FIGURE|FAIL|PASS|note|PATH)' $$log; \
 	    done; \
 	done; \
 	exit $$failed
+
+# The limit inside the partitions is checked only on the flat top, so it gets
+# a bad input of its own. The top misses its other clock targets as well, so
+# the failure is told apart by its message.
+own-bad-dtuq:
+	@mkdir -p $(CHECKS_BUILD)/dtuq/bad
+	sed -f tests/cases/clock_targets_weak_partition_tree.sed $(dtuq_pair_BUILD)/6_final.v > $(CHECKS_BUILD)/dtuq/bad/weak_tree.v
+	! ( $(call flat_clock_targets,$(CHECKS_BUILD)/dtuq/bad/flat_clock_targets.log,$(CHECKS_BUILD)/dtuq/bad/weak_tree.v,slow) ) \
+	    > $(CHECKS_BUILD)/dtuq/bad/flat_clock_targets.txt
+	@echo "bad input rejected:" && grep '^FAIL insertion delay inside' $(CHECKS_BUILD)/dtuq/bad/flat_clock_targets.txt

@@ -64,47 +64,123 @@ if {$unannotated > 0} {
     fail "$unannotated drivers have no parasitics at $corner"
 }
 
-# clock sinks
-set clock [get_clocks $::env(TARGET_CLOCK)]
-set sinks [all_registers -rise_clock $clock -edge_triggered -clock_pins]
-set every [all_registers -clock_pins]
-if {[llength $sinks] == 0} {
-    fail "no register is clocked by $::env(TARGET_CLOCK)"
+# Late arrival of each clock's rising edge at a pin, in ps. A register behind
+# a clock selection lists every clock that can reach it, and all_registers
+# -rise_clock keeps those that the mode's case analysis has cut off, so the
+# clock is read from each arrival's tag instead.
+proc rising_arrivals {pin} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> clock]} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {![dict exists $found $clock] || $time > [dict get $found $clock]} {
+            dict set found $clock $time
+        }
+    }
+    $paths finish
+    return $found
 }
-set other [expr {[llength $every] - [llength $sinks]}]
+
+# clock sinks
+set clock [get_name [get_clocks $::env(TARGET_CLOCK)]]
+with_output_to_variable ignored { report_worst_slack -max }
+set arrival {}
+set kind {}
+set other 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set found [rising_arrivals $pin]
+    if {[dict exists $found $clock]} {
+        set name [get_full_name $pin]
+        dict set arrival $name [dict get $found $clock]
+        dict set kind $name [expr {[string match fakeram* [get_property [$pin instance] ref_name]] ? "SRAMs" : "flops"}]
+    } elseif {[dict size $found]} {
+        incr other
+    } else {
+        fail "[get_full_name $pin] has no clock arrival"
+    }
+}
+if {![dict size $arrival]} {
+    fail "no register is clocked by $clock"
+}
 if {$other > 0} {
-    puts "note: $other register clock pins are not on the rising edge of $::env(TARGET_CLOCK) and are not counted"
+    puts "note: $other register clock pins take another clock in this mode and are not counted"
+}
+
+# sinks of the level itself and of its hardened partitions
+set groups {}
+foreach {name time} $arrival {
+    set level [expr {[llength [split $name /]] > 2 ? "partition" : "own"}]
+    dict lappend groups "$level [dict get $kind $name]" $time
+}
+foreach group {{own flops} {own SRAMs} {partition flops} {partition SRAMs}} {
+    if {![dict exists $groups $group]} continue
+    set times [lsort -real [dict get $groups $group]]
+    puts [format "%s: %d, %.1f to %.1f ps" $group [llength $times] [lindex $times 0] [lindex $times end]]
 }
 
 # Insertion delay and skew both use the late arrival of the rising edge, so
 # the derates widen neither the spread nor the comparison.
-set latest -1e9
-set earliest 1e9
-set macros 0
-foreach pin $sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        fail "[get_full_name $pin] has no clock arrival"
+set latest_pin ""
+set earliest_pin ""
+foreach {name time} $arrival {
+    if {$latest_pin eq "" || $time > $latest} {
+        set latest $time
+        set latest_pin $name
     }
-    if {$arrival > $latest} {
-        set latest $arrival
-        set latest_pin [get_full_name $pin]
-    }
-    if {$arrival < $earliest} {
-        set earliest $arrival
-        set earliest_pin [get_full_name $pin]
-    }
-    if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
-        incr macros
+    if {$earliest_pin eq "" || $time < $earliest} {
+        set earliest $time
+        set earliest_pin $name
     }
 }
 set skew [expr {$latest - $earliest}]
-puts "clock sinks: [llength $sinks], of them $macros SRAMs"
 puts "latest: $latest_pin at [format %.1f $latest] ps"
 puts "earliest: $earliest_pin at [format %.1f $earliest] ps"
-puts "FIGURE clock_sinks [llength $sinks]"
+puts "FIGURE clock_sinks [dict size $arrival]"
 puts "FIGURE insertion_delay_ps_$corner [format %.1f $latest]"
 puts "FIGURE clock_skew_ps_$corner [format %.1f $skew]"
+
+# Insertion inside each hardened partition, counted from the top's buffer
+# that drives the partition's clock pin.
+set partition_latest_pin ""
+if {[info exists ::env(TARGET_PARTITION_PIN)]} {
+    if {![info exists ::env(MAX_PARTITION_INSERTION_PS)]} {
+        fail "MAX_PARTITION_INSERTION_PS is not set"
+    }
+    set entries {}
+    foreach instance [get_cells *] {
+        if {![get_property $instance is_hierarchical]} continue
+        set name [get_full_name $instance]
+        set net [get_nets -of_objects [get_pins $name/$::env(TARGET_PARTITION_PIN)]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || ![dict exists [rising_arrivals $driver] $clock]} {
+            fail "no single driver with a clock arrival at $name/$::env(TARGET_PARTITION_PIN)"
+        }
+        dict set entries $name [dict get [rising_arrivals $driver] $clock]
+    }
+    if {![dict size $entries]} {
+        fail "no hierarchical instance for TARGET_PARTITION_PIN"
+    }
+    set inside {}
+    foreach {name time} $arrival {
+        set head [lindex [split $name /] 0]
+        if {[dict exists $entries $head]} {
+            dict lappend inside $head [expr {$time - [dict get $entries $head]}]
+        }
+    }
+    foreach {name delays} $inside {
+        set delays [lsort -real $delays]
+        puts [format "partition %s: clock pin at %.1f ps, inside %.1f to %.1f ps" $name [dict get $entries $name] \
+                  [lindex $delays 0] [lindex $delays end]]
+        if {$partition_latest_pin eq "" || [lindex $delays end] > $partition_latest} {
+            set partition_latest [lindex $delays end]
+            set partition_latest_pin $name
+        }
+    }
+    puts "FIGURE partition_insertion_delay_ps_$corner [format %.1f $partition_latest]"
+}
 
 # SLVT share of the standard cells that have a function
 set cells 0
@@ -131,6 +207,11 @@ puts "FIGURE slvt_pct [format %.2f $share]"
 set failed 0
 if {$latest > $::env(MAX_INSERTION_PS)} {
     puts "FAIL insertion delay [format %.1f $latest] ps at $latest_pin, over $::env(MAX_INSERTION_PS) ps"
+    set failed 1
+}
+if {$partition_latest_pin ne "" && $partition_latest > $::env(MAX_PARTITION_INSERTION_PS)} {
+    puts "FAIL insertion delay inside $partition_latest_pin [format %.1f $partition_latest] ps,\
+          over $::env(MAX_PARTITION_INSERTION_PS) ps"
     set failed 1
 }
 if {$skew > $::env(MAX_SKEW_PS)} {

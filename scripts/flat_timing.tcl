@@ -111,8 +111,74 @@ foreach {name command} {
     puts "FIGURE flat_${name}_ps_$run $value"
 }
 
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+# One line for each of the worst paths: its data delay and how much of it is
+# wire, and the clock latencies at both ends. The report lists the input pins,
+# so a line without fanout and load is the net's share.
+proc summarize {check text count} {
+    set paths [lrange [regexp -all -inline {Startpoint: .*?slack \([A-Z]+\)} $text] 0 $count-1]
+    foreach path $paths {
+        regexp {Startpoint: (\S+)} $path -> start
+        regexp {Endpoint: (\S+)} $path -> end
+        regexp {(-?[0-9.]+)\s+slack} $path -> slack
+        set section launch
+        set edges {0.0}
+        set latency(launch) ""
+        set latency(capture) ""
+        set wire 0.0
+        set crpr 0.0
+        set previous 0.0
+        foreach line [split $path \n] {
+            if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock \S+ \((rise|fall) edge\)} $line -> delay time]} {
+                if {$section eq "launch"} {
+                    set edges [list $time]
+                } else {
+                    lappend edges $time
+                }
+            } elseif {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+(?:[\^v]\s+)?input external delay} $line -> delay time]} {
+                set latency(launch) [expr {$previous - [lindex $edges 0]}]
+                set section data
+            } elseif {$section eq "data" && [regexp {(-?[0-9.]+)\s+data arrival time} $line -> arrival]} {
+                set section capture
+            } elseif {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock reconvergence pessimism} $line -> crpr]} {
+            } elseif {[regexp {^((?:\s*-?[0-9.]+)+)\s+[\^v]\s+(\S+)} $line -> numbers pin]} {
+                set numbers [regexp -all -inline {\S+} $numbers]
+                set delay [lindex $numbers end-1]
+                set previous [lindex $numbers end]
+                if {$section eq "launch" && [string first $start/ $pin] == 0} {
+                    set latency(launch) [expr {$previous - [lindex $edges 0]}]
+                    set section data
+                } elseif {$section eq "data" && [llength $numbers] == 3} {
+                    set wire [expr {$wire + $delay}]
+                } elseif {$section eq "capture" && $latency(capture) eq "" && [string first $end/ $pin] == 0} {
+                    set latency(capture) [expr {$previous - [lindex $edges end]}]
+                }
+            }
+        }
+        if {$latency(launch) eq "" || ![info exists arrival]} {
+            puts "PATH $check $slack ps: $start -> $end"
+            continue
+        }
+        set data [expr {$arrival - [lindex $edges 0] - $latency(launch)}]
+        set line [format "PATH %s %s ps: %s -> %s, data %.1f ps of which wires %.1f ps, launch %.1f ps" \
+                      $check $slack $start $end $data $wire $latency(launch)]
+        if {$latency(capture) ne ""} {
+            append line [format ", capture %.1f ps, skew %.1f ps, pessimism removed %.1f ps" $latency(capture) \
+                             [expr {$latency(capture) - $latency(launch)}] $crpr]
+        }
+        puts $line
+        unset arrival
+    }
+}
+
+foreach {check min_max} {setup max hold min} {
+    set command [list report_checks -path_delay $min_max -group_path_count 3 -sort_by_slack \
+                     -format full_clock_expanded -fields {slew cap fanout input_pins} -digits 1]
+    if {[catch { with_output_to_variable text $command } message] || $text eq ""} {
+        fail "no $check paths: $message"
+    }
+    summarize $check $text 3
+    puts $text
+}
 
 if {$slack(setup_wns) < 0 || $slack(hold_wns) < 0} {
     fail "negative slack in $::env(FLAT_MODE) mode at the $::env(FLAT_CORNER) corner"

@@ -32,10 +32,16 @@ def main():
             failures.append(f"{name}: cannot read the drop and utilization from {path} ({error})")
             continue
 
-        # A report of an older layout would give an old figure.
+        # A report of an older layout would give an old figure. The report
+        # names its inputs as the run saw them, so the layout is matched by
+        # content and may be given under another path.
         if name in layouts:
-            digest = hashlib.sha256(open(layouts[name], "rb").read()).hexdigest()
-            if report.get("inputs", {}).get(layouts[name]) != digest:
+            try:
+                digest = hashlib.sha256(open(layouts[name], "rb").read()).hexdigest()
+            except OSError as error:
+                failures.append(f"{name}: cannot read {layouts[name]} ({error})")
+                continue
+            if digest not in report.get("inputs", {}).values():
                 failures.append(f"{name}: {path} was not made from the current {layouts[name]}")
 
         total += drop
