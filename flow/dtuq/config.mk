@@ -83,11 +83,14 @@ export SETUP_MOVE_SEQUENCE = sizeup,swap,vt_swap
 # then delays the early taps until every flop of the flat design lies within
 # CLOCK_SPREAD (ps) of the latest one, 10 ps inside the 100 ps skew limit.
 # The partitions' flops lie PAIR_CLOCK_LATENCY (ps, early and late, slow
-# corner) behind their clock pin, as the routed partition measures (its
-# final summary: flops 164.1 to 214.3 ps, SRAMs 172.1 to 210.3 ps).
+# corner) behind their clock pin, as flat timing of the routed top measures
+# them with the top's edge at the pin and the derates (199 to 251 ps in run
+# 18). The partition alone, with a sharp edge and no derate, reads 164 to
+# 214 ps, and a balance on those figures put the latest flops 37 ps later
+# than it knew.
 export CTS_ARGS           = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
 export PRE_CTS_TCL        = $(DESIGN_DIR)/cts.tcl
-export PAIR_CLOCK_LATENCY = 164 214
+export PAIR_CLOCK_LATENCY = 199 251
 export CLOCK_SPREAD       = 90
 
 # The stock repair runs before the budgets follow the tree, so it is skipped
