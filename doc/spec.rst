@@ -389,7 +389,10 @@ just outside the partition for a partition output.
 Partitions use M1 and M2 rails with M5 and M6 straps, and their supply pins are
 the M6 straps. The top adds M7 straps over everything, and M8 and M9 carry the
 main grid, fed from the chip's flip-chip bumps, which we model as feed points on
-the M9 straps under each bump. The static drop limit of 3% per rail is shared
+the M9 straps under each bump. Each rail's bump column has four M9 straps of the
+kit's widest 2 um under its 16 um pad, and each rail has an M8 strap every
+12.5 um. M9 is thin (0.4 ohm a square), and with two 1.6 um straps a column
+and M8 every 25 um the drop reached 2.5% at the partitions. The static drop limit of 3% per rail is shared
 as 1% inside a partition and 2% at the top, with each SRAM drawing 3 mW.
 
 Scan uses eight chains in each partition and four at the top, stitched by
@@ -405,5 +408,46 @@ synchronizer.
 
 Clock gates use the kit's ICG cell, with its test enable on ``scan_en``. The
 top's layout takes the size 4 cell for its fifteen gates, each of which drives
-128 to 143 flops. Cells are LVT and RVT, with SLVT only where timing needs it,
-at most 32% of cells.
+128 to 143 flops. Cells are LVT and RVT. SLVT is used only for the buffers of
+the clock trees (the partition's tree and the top's plan), about 1.2% of a
+partition's cells and 0.3% of the top's, against the cap of 32%.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of ``rtl/`` and ``designs/`` in commit
+``afa9355``. From here on an RTL change needs a reason from a report, a review
+or a failing test, and the late change of the status port goes in as an ECO.
+The routed layouts of both levels, their sign-off runs and flat timing found
+no path that asks for one: the longest top path, the release request from a
+south-row partition to the merge grant (about 450 um in one cycle), meets
+timing with the partition's port register and the merge's register where they
+are.
+
+The partition's pins are fixed in ``flow/dtuq_pair/frozen_pins.tcl``, written
+from the pin placement of the partition that passed sign-off. Its port budgets
+are fixed in ``flow/dtuq_pair/interfaces.sdc``, where every data port gets the
+same budget, counted from the mean clock arrival at the partition's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Top's share (input or output delay)
+     - Partition's share
+   * - tones
+     - south
+     - 550 ps
+     - 450 ps
+   * - request, return and release buses
+     - north
+     - 550 ps
+     - 450 ps
+   * - OLR, switch count, status port, reset, scan
+     - west
+     - 550 ps
+     - 450 ps
+
+The partition's die is 108.00 x 211.68 um (22,861 um\ :sup:`2`), and the top's
+die is 495.504 x 481.680 um (238,674 um\ :sup:`2`).
