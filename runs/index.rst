@@ -6,6 +6,9 @@ One row per run that decided something. Slack is in ps at the slow corner
 the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
+Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
+16 and 19), and else the flow's final report. A commit with a ``+`` means
+changes on top of it that a later commit took in or dropped.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +135,107 @@ Area is the standard-cell area without taps, SRAMs or partitions.
      - 0
      - 25,333
      - 4,232
+   * - 11
+     - dtuq_pair
+     - 1242a3a
+     - GDS, sign-off
+     - +49.7
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 23,481
+     - 3,769
+   * - 12
+     - dtuq
+     - a6bc0cb+
+     - tree
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 13
+     - dtuq
+     - a6bc0cb+
+     - GDS
+     - +46.2
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 25,782
+     - 4,293
+   * - 14
+     - dtuq
+     - a6bc0cb+
+     - global route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 15
+     - dtuq
+     - 72cb6f1+
+     - GDS
+     - +13.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 26,291
+     -
+   * - 16
+     - dtuq
+     - 2ad0141+
+     - GDS
+     - +9.8
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 27,613
+     -
+   * - 17
+     - dtuq
+     - 2ad0141+
+     - repair after routing
+     - -12.5
+     -
+     - +5.4
+     -
+     -
+     -
+     -
+   * - 18
+     - dtuq
+     - 194918f
+     - GDS, sign-off
+     - +77.3
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 26,507
+     -
+   * - 19
+     - dtuq
+     - 28e97ec
+     - GDS, sign-off
+     - +4.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 26,905
+     -
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
-:doc:`006_pair_routed`, :doc:`007_pair_signoff`, :doc:`008_top_route`.
+:doc:`006_pair_routed`, :doc:`007_pair_signoff`, :doc:`008_top_route`,
+:doc:`009_pair_slvt_tree`, :doc:`010_top_clock_and_repair`.

@@ -1,4 +1,23 @@
 name,figure,value
+dtuq,bench_burst_completion_cycles,7724
+dtuq,bench_burst_cycles,2048
+dtuq,bench_cycles,41663
+dtuq,bench_release_cycles_per_dtu,64
+dtuq,bench_release_latency_cycles,10
+dtuq,bench_tone_stall_cycles,0
+dtuq,cell_area_um2,4478.16
+dtuq,core_area_um2,234472
+dtuq,die_area_um2,238674
+dtuq,excepted_endpoints,938
+dtuq,exceptions,14
+dtuq,hold_slack_ns,0.008879
+dtuq,max_delays_ns,1
+dtuq,period_ns,1
+dtuq,power_mw,290.802
+dtuq,setup_slack_ns,0.004173
+dtuq,synth_cells,12919
+dtuq,timed_endpoints,23392
+dtuq,wire_length_um,1.22153e+06
 dtuq_pair,bench_burst_completion_cycles,7724
 dtuq_pair,bench_burst_cycles,2048
 dtuq_pair,bench_cycles,41663

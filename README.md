@@ -8,43 +8,49 @@ in order, retransmitted copies included, and hands them to the bonding layer.
 It is built as eight identical hardened partitions (`dtuq_pair`, two lines and
 five 256x128 SRAMs each) under a top level (`dtuq`).
 
-![Partition dtuq_pair after placement](doc/images/dtuq_pair_placed.png)
+![The routed top: eight partitions in two rows, bus wires over the north row on M7](doc/images/dtuq_routed.png)
 
 ## Status
 
-The design is at its trial netlist: both levels are placed at 1.0 GHz on
-their floorplans. The partition is routed to GDS and passes its whole
-sign-off run. The top is routed to GDS, but its whole run is not complete and
-misses fast-corner hold, slew, port skew and one scan crossing, so the design
-is not signed off. The open items stand in `signoff/pending`.
-Each figure names its run in [runs/index.rst](runs/index.rst), which gives
-the commit it came from; the bench figures are from the commit of this file.
+The RTL is frozen (see the specification, section RTL freeze), with the
+partition's pins and port budgets fixed. Both levels are routed to GDS. The
+partition passes its whole sign-off run. The top's whole sign-off run does not
+pass, so the design is **not signed off**: one output pin misses the slew
+limit, and the run's IR-drop check stopped on feed points that the
+configuration put beside the M9 straps that were actually built. The own
+flat check meets insertion and skew at the slow corner, where the
+specification sets them, but reads 113.8 ps of skew at the fast corner. Every
+open item stands in `signoff/pending` with its figure and cause.
+
+The figures below come from the commits named in [runs/index.rst](runs/index.rst)
+(partition run 11 at `1242a3a`, top run 19 at `28e97ec`); the bench figures
+are from the commit of this file.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz | placed, see below | |
-| Partition setup WNS, slow corner, placed | within 5% of the period | +59.9 ps | run 4 |
-| Top setup WNS, slow corner, placed | within 5% of the period | +126.0 ps | run 5 |
-| Partition cells after tree and hold repair | about 24,000 | 21,767 (24,533 with taps) | run 2 |
-| Top cells after placement | about 14,000 | 19,951 (10,356 after synthesis) | run 5 |
-| Reorder pages per line | 8 to 32 | 32 | run 2 |
-| Partition utilization at the start | 53% | 53.2% | run 2 |
-| Top channels between partitions | at most 12 um | 11.66 um (columns), 10.80 um (rows) | run 3 |
-| Scan chains per partition, balance | 8, within 10% | 8 chains of 697 to 698 flops | run 4 |
-| SLVT share | at most 32% | 0% (partition, placed) | run 4 |
+| Core clock | 1.0 GHz | met in sign-off at both levels | 11, 19 |
+| Partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 11 |
+| Partition setup / hold (sign-off) | met | +49.7 ps / +16.2 ps | 11 |
+| Top setup / hold (sign-off, both modes, all corners) | met | +4.2 ps / +8.9 ps | 19 |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; ir stopped on its feed points, clocks on a stale pending row; electrical open | 19 |
+| Partition cells | about 24,000 | 23,481 (26,247 with taps) | 11 |
+| Top cells | about 14,000 | 26,905 (41,694 with taps), of which 6,195 hold and about 410 slew buffers | 19 |
+| Insertion delay, pin to any flop or SRAM (own flat check, slow) | 600 ps | 560.2 ps | 19 |
+| Insertion inside a partition (own flat check, slow) | 350 ps | 248.2 ps | 19 |
+| Skew across the flat design (own check) | 100 ps | 78.3 ps slow; 113.8 ps fast | 19 |
+| Port-register skew (sign-off) | 50 ps | met at every corner | 19 |
+| Flat timing, both netlists, both modes (own check) | met | setup +4.2 ps slow, hold +7.7 ps fast | 19 |
+| Static IR drop | 1% partition, 2% top, 3% in all | 0.49% partition; top not measured on run 19 (3.25% on run 18, old grid) | 11, 19 |
+| Slew | 320 ps | 1 pin at 407 ps (`apb_prdata[23]` output buffer) | 19 |
+| Top channels between partitions | at most 12 um | 11.66 um (columns), 10.80 um (rows) | 3 |
+| Scan chains | 8 per partition, 4 at the top, each level within 10% | 697 to 698 and 1,138 to 1,139 flops; all 68 shift clean | 19 |
+| SLVT share | at most 32% | 1.07% of the flat design (clock buffers only) | 19 |
+| Partition utilization at the start | 53% | 53.2% | 2 |
+| Reorder pages per line | 8 to 32 | 32 | 2 |
 | Tone stalls at 75% load | 0 | 0 | bench `workload` |
 | Release latency | at most 12 cycles | 10 | bench `workload` |
 | Release cycles per full DTU | at most 64 | 64 | bench `workload` |
 | Symbol's bursts at full load | within 20,833 cycles | 7,724 | bench `full_load` |
-| Partition routed: setup / hold | met | +39.7 ps / +10.6 ps, 0 DRC, IR 0.485% | run 6 |
-| Partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks (the partition alone; the top is not signed off) | run 7 |
-| Partition insertion delay / skew (own script) | 350 ps / 100 ps | 269.0 ps / 17.1 ps (slow) | run 7 |
-| Top routed: setup / hold (flow) | met | +49.5 ps / +8.3 ps; sign-off reads hold -17.6 ps at the fast corner | run 10 |
-| Insertion delay, subsystem pin to any flop | 600 ps | about 624 ps (partition pins 354 ps + 270 ps inside), not yet measured flat | run 10 |
-| Top IR drop | 2% share | 1.02% VDD, 1.14% VSS | run 10 |
-| Top scan chains | 4, within 10% | 4 chains of 1,138 to 1,139 flops | run 10 |
-
-Runs are listed in [runs/index.rst](runs/index.rst).
 
 ### Closed
 
@@ -52,46 +58,56 @@ Runs are listed in [runs/index.rst](runs/index.rst).
   review's six cases settled.
 - Murphi models of the reorder queue (`make model`), which changed the
   resynchronization count.
-- RTL of both levels at full size, `PAGES_PER_LINE` = 32 from the trial run.
-- Self-checking testbench with its reference model.
-- Partition and top flows through placement repair; the partition through
-  its clock tree, routing, GDS and a whole sign-off run.
-- The project's own checks (`scripts/`): scan shift, four-state reset, clock
-  targets, IR-drop shares and flat timing, each seen to fail on a bad input.
+- RTL of both levels at full size, `PAGES_PER_LINE` = 32, frozen.
+- Self-checking testbench with its reference model; coverage and mutants in CI.
+- Both levels through scan, clock tree, routing, fill and GDS. The partition
+  passes its whole sign-off run on its final GDS.
+- The top's repair on extracted parasitics after routing, which cleared the
+  fast-corner hold misses and all but one slew miss.
+- The project's own checks (`scripts/`): scan shift through all 68 chains,
+  four-state reset, clock targets, IR-drop shares and flat timing across both
+  netlists, each seen to fail on a bad input.
+- `make signoff` and `make handoff` (GDS, LEF, Liberty by corner, netlists,
+  sign-off SPEF by corner and SDC of both levels).
 
 ### Open
 
-- The top's whole sign-off run: fast-corner hold, slew at the far ends of
-  bus wires, port-register skew, one scan crossing, DRC; insertion delay
-  over 600 ps; flat timing and the flat clock targets on the routed top.
-- RTL freeze, the late ECO, the hand-off views and `make signoff`.
-- Items in `signoff/pending`.
+- `signoff/pending`: the top's IR drop (not measured on run 19), the slew of
+  the `apb_prdata[23]` output buffer, the fast-corner skew of the flat clock
+  check, and the locked cell limits.
+- The M9 straps: `pdn.tcl` asks for four a bump column and two are built.
+- `make signoff` and `make handoff` from a clean checkout; each step has run
+  on its own (`make dtuq-abstract` for the top's views).
+- The late ECO.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, model notes |
+| `doc/` | specification, interface, design review, model notes, pictures |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, reference model, SRAM model |
 | `model/` | Murphi models of the reorder queue |
-| `flow/` | floorplan, power grid, pin, scan and clock scripts, constraints, settings |
+| `flow/` | floorplan, power grid, pin, scan, clock and repair scripts, constraints, settings |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
 | `signoff/` | sign-off configurations, locked limits, pending items |
-| `scripts/` | the project's own checks of floorplan and scan targets |
-| `runs/` | table and records of the runs |
+| `scripts/` | the project's own checks |
+| `runs/` | table and records of the runs, and the sign-off record |
 | `tests/cases/` | inputs the project wrote for its checks, including deliberately bad ones |
 
 ## Use
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts
-with the ASAP7 platform, OpenROAD, Verilator, and the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`. `rumur` is needed
-for the models. Make `build/` a link to a folder outside the checkout first.
+with the ASAP7 platform, OpenROAD, KLayout, Verilator, and the synthesis,
+layout, simulation and equivalence tools named in `tools/README.rst`. `rumur`
+is needed for the models. Make `build/` a link to a folder outside the
+checkout first.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-Other targets: `make model` (the Murphi models, outside CI),
-`make dtuq_pair-place`, `make dtuq_pair-cts`, `make dtuq-place`.
+Other targets: `make signoff` (both levels to GDS, the sign-off command on
+each and the project's own checks), `make handoff` (the views for chip
+integration, in `build/handoff`), `make model` (the Murphi models, outside CI),
+`make dtuq_pair-final` and `make dtuq-final` (a level to GDS).
