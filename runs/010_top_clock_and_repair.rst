@@ -186,3 +186,7 @@ takes the offsets as strap centres and leaves out the two inner straps, whose
 spacing is too narrow, so two 2 um straps a column were built, 1 um west of
 their planned places, and half the configured points lie beside them.
 Electrical keeps its one pin, the ``apb_prdata[23]`` output buffer at 407 ps.
+
+With the feed points moved onto the straps as built, the IR check alone
+(``build/signoff/dtuq.ir19c``) passes on run 19: 1.26% on VDD and 1.21% on
+VSS against the top's 2%, where run 18's grid read 1.92% and 3.25%.

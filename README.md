@@ -17,7 +17,8 @@ partition's pins and port budgets fixed. Both levels are routed to GDS. The
 partition passes its whole sign-off run. The top's whole sign-off run does not
 pass, so the design is **not signed off**: one output pin misses the slew
 limit, and the run's IR-drop check stopped on feed points that the
-configuration put beside the M9 straps that were actually built. The own
+configuration put beside the M9 straps that were actually built; run alone
+with corrected points it passes (1.26% VDD, 1.21% VSS). The own
 flat check meets insertion and skew at the slow corner, where the
 specification sets them, but reads 113.8 ps of skew at the fast corner. Every
 open item stands in `signoff/pending` with its figure and cause.
@@ -40,7 +41,7 @@ are from the commit of this file.
 | Skew across the flat design (own check) | 100 ps | 78.3 ps slow; 113.8 ps fast | 19 |
 | Port-register skew (sign-off) | 50 ps | met at every corner | 19 |
 | Flat timing, both netlists, both modes (own check) | met | setup +4.2 ps slow, hold +7.7 ps fast | 19 |
-| Static IR drop | 1% partition, 2% top, 3% in all | 0.49% partition; top not measured on run 19 (3.25% on run 18, old grid) | 11, 19 |
+| Static IR drop | 1% partition, 2% top, 3% in all | 0.53% partition; top 1.26% VDD, 1.21% VSS (ir check alone; 3.25% on run 18's grid) | 11, 19 |
 | Slew | 320 ps | 1 pin at 407 ps (`apb_prdata[23]` output buffer) | 19 |
 | Top channels between partitions | at most 12 um | 11.66 um (columns), 10.80 um (rows) | 3 |
 | Scan chains | 8 per partition, 4 at the top, each level within 10% | 697 to 698 and 1,138 to 1,139 flops; all 68 shift clean | 19 |
@@ -72,9 +73,10 @@ are from the commit of this file.
 
 ### Open
 
-- `signoff/pending`: the top's IR drop (not measured on run 19), the slew of
-  the `apb_prdata[23]` output buffer, the fast-corner skew of the flat clock
-  check, and the locked cell limits.
+- `signoff/pending`: the slew of the `apb_prdata[23]` output buffer, the
+  fast-corner skew of the flat clock check, the own IR-share check (which
+  needs a whole top run with a drop figure), and the locked cell limits.
+- A whole top sign-off run with the corrected feed points.
 - The M9 straps: `pdn.tcl` asks for four a bump column and two are built.
 - `make signoff` and `make handoff` from a clean checkout; each step has run
   on its own (`make dtuq-abstract` for the top's views).
