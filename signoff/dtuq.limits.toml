@@ -89,3 +89,8 @@ max = 12
 [[goal]]
 figure = "bench_release_cycles_per_dtu"
 max = 64
+
+# Outline at RTL freeze: eight partitions, channels of at most 12 um, and the edge bands
+[[goal]]
+figure = "die_area_um2"
+max = 238675

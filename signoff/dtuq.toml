@@ -4,22 +4,23 @@ design = "designs/dtuq.json"
 # The DRC deck on the top takes most of a whole run, over the default time-outs.
 patience = 4
 
-# The partition views; a run on a private copy of the partition names its
-# folder with -D pair_views=FOLDER.
+# Build folders; a run on private copies names them with -D NAME=FOLDER.
 [vars]
+top_build = "build/dtuq"
+pair_build = "build/dtuq_pair"
 pair_views = "build/dtuq_pair/abstract"
 
 [files]
-synth = "build/dtuq/1_2_yosys.v"
-def = "build/dtuq/6_final.def"
-gds = "build/dtuq/6_final.gds"
+synth = "$top_build/1_2_yosys.v"
+def = "$top_build/6_final.def"
+gds = "$top_build/6_final.gds"
 
 # The partition is hardened once and placed eight times. Its views come from
 # its own routed layout, one Liberty per corner.
 [[macro]]
 name = "dtuq_pair"
 lef = "$pair_views/dtuq_pair.lef"
-gds = "build/dtuq_pair/6_final.gds"
+gds = "$pair_build/6_final.gds"
 lib = { slow = "$pair_views/dtuq_pair_slow.lib", typical = "$pair_views/dtuq_pair_typical.lib", fast = "$pair_views/dtuq_pair_fast.lib" }
 
 [[macro]]

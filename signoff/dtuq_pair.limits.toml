@@ -24,3 +24,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: a 1:2 portrait rectangle at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22862

@@ -2,10 +2,14 @@
 include = "signoff/dtuq_pair.limits.toml"
 design = "designs/dtuq_pair.json"
 
+# The build folder; a run on a private copy names it with -D pair_build=FOLDER.
+[vars]
+pair_build = "build/dtuq_pair"
+
 [files]
-synth = "build/dtuq_pair/1_2_yosys.v"
-def = "build/dtuq_pair/6_final.def"
-gds = "build/dtuq_pair/6_final.gds"
+synth = "$pair_build/1_2_yosys.v"
+def = "$pair_build/6_final.def"
+gds = "$pair_build/6_final.gds"
 
 [[mode]]
 name = "func"
