@@ -269,7 +269,7 @@ handled at its first word:
      - Held at the input while heads are released (valid) or skipped (empty,
        ``DTUS_LOST`` + 1 each) until s is in the window, then stored.
    * - Passing, behind
-     - Dropped, ``DTUS_DUPLICATE`` + 1.
+     - Dropped, ``DTUS_DUPLICATE`` + 1 and ``DTUS_LATE`` + 1.
 
 Each line counts packets in a row that failed or were behind. When the count
 reaches 81 - W, the line is no longer synchronized: every passing number that
@@ -430,7 +430,7 @@ Unlisted words read 0 and ignore writes.
    * - 10
      - ``DTUS_DUPLICATE``
      - RO
-     - passing copies dropped (number held, being stored, or behind)
+     - passing copies dropped (number held, being stored, or behind), late copies included
    * - 11
      - ``SYMBOL_ERRORS``
      - RO
@@ -448,9 +448,54 @@ Unlisted words read 0 and ignore writes.
      - RO
      - [7:0] ``next``, [8] synchronized, [21:16] W
    * - 15
-     - (spare)
+     - ``DTUS_LATE``
      - RO
-     - reads 0
+     - passing copies dropped because their number is behind (late change; reads 0 in the frozen design)
+
+Late copies
+^^^^^^^^^^^
+
+The far end can retransmit a DTU after its number has already left the window.
+A number has passed once ``next`` has moved beyond it, whether its DTU was
+released or the number was skipped (by an ahead number or the timeout). A
+passing copy of such a number arrives behind the window and is dropped. The
+late change counts these copies per line in ``DTUS_LATE`` (word 15), a 16-bit
+counter that counts up from 0 after the core reset, wraps, and ignores writes.
+
+``DTUS_DUPLICATE`` keeps its meaning: every passing copy that is dropped, in the
+window or behind it. A late copy is therefore counted in both, and
+``DTUS_DUPLICATE`` - ``DTUS_LATE`` is the number of copies dropped in the
+window. No other drop touches ``DTUS_LATE``. The cases at the edges are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Counted as
+   * - Copy of a skipped number, after the skip
+     - Behind, so ``DTUS_DUPLICATE`` + 1 and ``DTUS_LATE`` + 1, as for a released number.
+   * - Copy decided in the cycle its number is released
+     - The decision is made against ``next`` of that cycle, in which the number is still held, so
+       the copy is dropped in the window: ``DTUS_DUPLICATE`` + 1 only.
+   * - Copy of a number in the cycle the number is skipped
+     - Cannot happen. The timeout does not skip while a start word is at the line's input, and an
+       ahead skip happens only while the front register holds the ahead number.
+   * - Passing copy while the line is not synchronized
+     - Never late: every number outside the window counts as ahead, and the first passing number
+       after the core reset sets ``next``.
+   * - Late copy that ends synchronization
+     - Counted as late, then the line leaves synchronization as for any other behind copy.
+   * - Both lines at once
+     - Each line has its own counter and its own decision, so both count in the same cycle.
+
+A copy decided in cycle d is included in both counters from cycle d + 3 on.
+A status read requested in cycle k returns the count of cycle k + 2, so a
+read of ``DTUS_LATE`` in the cycle in which the counter moves returns the old
+or the new count by that rule, never a mixture. The core reset clears the
+counter with the other counters, and a copy whose count has not reached the
+counter when the reset begins is not counted. The first read after the reset
+returns 0.
 
 Where requests meet
 -------------------

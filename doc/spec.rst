@@ -127,7 +127,8 @@ Status port
 
 Per-line configuration and status registers and 16-bit event counters, read and
 written by the top over a 64-word port with a fixed latency of three cycles.
-Word 15 of each line is kept free for a later change.
+Word 15 of each line was kept free at RTL freeze, and the late change puts
+the line's count of late copies there (see Late change).
 
 Top level
 ^^^^^^^^^
@@ -451,3 +452,32 @@ same budget, counted from the mean clock arrival at the partition's registers:
 
 The partition's die is 108.00 x 211.68 um (22,861 um\ :sup:`2`), and the top's
 die is 495.504 x 481.680 um (238,674 um\ :sup:`2`).
+
+Late change
+-----------
+
+After RTL freeze, a retransmitted DTU whose number has already passed the
+window (released or skipped) must be dropped and counted in its own per-line
+counter, ``DTUS_LATE`` at word 15 of the line's status words. The frozen design
+already drops such a copy and counts it in ``DTUS_DUPLICATE``; the change adds
+the count and leaves every other outcome as it was. The interface page (Late
+copies) gives the counting rules.
+
+Each line gets one event register for the late decision, a second one that
+carries it to the counter in the same cycle as the other event counters, and
+the 16-bit counter. The status port gets one select register per line for
+word 15. That is 38 flops and about 100 gates in all, which fit in the region
+of about 150 um\ :sup:`2` that the partition's floorplan keeps at low density
+between the reorder SRAMs. The late decision is already present as the
+behind case of the duplicate decision.
+
+The frozen RTL and scripts stay as they are, so that ``make`` still rebuilds
+the frozen database. The change is a patch in ``eco/`` to the RTL, the
+reference model and the testbench, which ``make`` applies to a copy of the
+tree. The layout change is a scripted stage on the frozen partition's routed
+database. It adds the cells in the kept region, clocks them from the nearest
+leaf of the existing tree, stitches the new flops into the partition's scan
+chains, and routes and repairs incrementally. The pins and the outline do not
+move, so all eight instances take the change and the top's own cells stay
+where they are. Each level has its own sign-off configuration for the changed
+state, with the frozen database as reference.
