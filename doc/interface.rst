@@ -288,8 +288,10 @@ The head is released when it is valid. When the head is empty and another
 number in the window is held, a per-line timer counts cycles. It restarts
 whenever the head changes or that condition ends. When it reaches ``TIMEOUT``
 (0 turns it off), the head is skipped (``DTUS_LOST`` + 1) in the next cycle,
-unless a copy of the head's number is being stored or its first word is at the
-line's input. The timer then waits for that copy, which is released.
+unless a copy of the head's number is being stored or its first word is the
+next word the line takes (at the front of the line's buffer, or in the return
+input register while that buffer is empty). A copy that waits behind other
+words of the line does not hold the skip back. The timer then waits for that copy, which is released.
 
 A write to ``DTU_BYTES`` that changes the pages per DTU empties the line's
 slots without counting them and drops a copy being stored; ``next`` and the
@@ -475,12 +477,18 @@ window. No other drop touches ``DTUS_LATE``. The cases at the edges are these.
      - Counted as
    * - Copy of a skipped number, after the skip
      - Behind, so ``DTUS_DUPLICATE`` + 1 and ``DTUS_LATE`` + 1, as for a released number.
-   * - Copy decided in the cycle its number is released
-     - The decision is made against ``next`` of that cycle, in which the number is still held, so
-       the copy is dropped in the window: ``DTUS_DUPLICATE`` + 1 only.
+   * - Copy arriving while its number is released
+     - A line decides no copy while its SRAM is read for a release, which starts in the cycle in
+       which ``next`` moves past the number. A copy decided before that cycle is dropped in the
+       window, ``DTUS_DUPLICATE`` + 1 only. A copy decided after it is late, ``DTUS_DUPLICATE`` + 1
+       and ``DTUS_LATE`` + 1. With no other word of the line waiting, a copy whose first word is on
+       the partition's ``ret_*`` two or more cycles before ``out_grant`` of its number is dropped
+       in the window, and a later one is late.
    * - Copy of a number in the cycle the number is skipped
-     - Cannot happen. The timeout does not skip while a start word is at the line's input, and an
-       ahead skip happens only while the front register holds the ahead number.
+     - Cannot happen. The timeout does not skip while the next word the line takes is a start
+       word, and an ahead skip happens only while the front register holds the ahead number. A copy
+       whose first word waits behind other words of the line at the skip is decided later, as
+       behind.
    * - Passing copy while the line is not synchronized
      - Never late: every number outside the window counts as ahead, and the first passing number
        after the core reset sets ``next``.
@@ -494,8 +502,8 @@ A status read requested in cycle k returns the count of cycle k + 2, so a
 read of ``DTUS_LATE`` in the cycle in which the counter moves returns the old
 or the new count by that rule, never a mixture. The core reset clears the
 counter with the other counters, and a copy whose count has not reached the
-counter when the reset begins is not counted. The first read after the reset
-returns 0.
+counter when the reset begins is not counted. After the reset the counter
+reads 0 until the first late copy after the reset is counted.
 
 Where requests meet
 -------------------

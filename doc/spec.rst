@@ -312,7 +312,7 @@ south corners and the reorder SRAMs in the two north corners, flush with the
 edges. The SRAM pins are all on one long edge, so those on the west edge are
 mirrored and every SRAM's pins face the logic between them. The assembler SRAM
 stands in the middle with its pins facing west. Each SRAM keeps a 2 um halo. A
-region of about 150 um\ :sup:`2` beside the reorder SRAMs is kept at low density
+region of 12 x 12.5 um midway between the reorder SRAMs is kept at low density
 for a later change.
 
 The top is about 470 x 460 um. The partitions stand in two rows of four,
@@ -466,9 +466,11 @@ copies) gives the counting rules.
 Each line gets one event register for the late decision, a second one that
 carries it to the counter in the same cycle as the other event counters, and
 the 16-bit counter. The status port gets one select register per line for
-word 15. That is 38 flops and about 100 gates in all, which fit in the region
-of about 150 um\ :sup:`2` that the partition's floorplan keeps at low density
-between the reorder SRAMs. The late decision is already present as the
+word 15. That is 38 flops and about 150 gates in all, about 27 um\ :sup:`2` after
+the scan swap in a trial synthesis of the added logic. They fit in the region
+of 12 x 12.5 um that the partition's floorplan keeps at low density midway
+between the reorder SRAMs. The gates that merge the count into the status
+answer are placed beside the answer register. The late decision is already present as the
 behind case of the duplicate decision.
 
 The frozen RTL and scripts stay as they are, so that ``make`` still rebuilds
