@@ -1,4 +1,5 @@
-# laypnr options for the top's repair after detailed routing (flow/dtuq/routed_repair.tcl)
+# laypnr options for the repair after detailed routing, at both levels
+# (flow/common/routed_repair.tcl)
 
 # laypnr's hold repair also pads ends that already meet the margin. On the
 # routed top of run 10, with a 5 ps margin, it raised every end to 16 ps and
