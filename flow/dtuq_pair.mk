@@ -3,13 +3,16 @@
 include flow/common/stamp.mk
 include tools/flow.mk
 include tools/equivalence.mk
+include tools/routed_repair.mk
+include tools/hold_classes.mk
 
 dtuq_pair_CONFIG ?= flow/dtuq_pair/config.mk
 dtuq_pair_DESIGN ?= designs/dtuq_pair.json
 dtuq_pair_BUILD  ?= build/dtuq_pair
 
 DTUQ_PAIR_SCRIPTS = $(wildcard flow/dtuq_pair/*.tcl flow/dtuq_pair/*.sdc flow/common/check*.tcl flow/common/scan.tcl) \
-                    $(dtuq_pair_CONFIG) tools/flow.mk
+                    flow/common/routed_repair.tcl flow/common/extract.tcl \
+                    $(dtuq_pair_CONFIG) tools/flow.mk tools/routed_repair.mk
 DTUQ_PAIR_SOURCES = $(dtuq_pair_DESIGN) $(call design_list,dtuq_pair,files) \
                     $(wildcard flow/dtuq_pair/*.sdc) $(dtuq_pair_CONFIG) tools/synth.tcl tools/flow.mk
 
@@ -44,7 +47,8 @@ $(dtuq_pair_BUILD)/4_cts.def: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def
 	$(call orfs,dtuq_pair) $(abspath $(dtuq_pair_BUILD))/4_cts.odb
 	$(call export_layout,dtuq_pair,4_cts)
 
-# global routing and its repair, fill, detailed routing
+# global routing and its repair, fill, detailed routing and the repair on
+# extracted parasitics
 dtuq_pair-route: $(dtuq_pair_BUILD)/5_route.def
 
 $(dtuq_pair_BUILD)/5_route.def: $(dtuq_pair_BUILD)/4_cts.def

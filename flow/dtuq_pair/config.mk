@@ -84,11 +84,13 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 export PARTITION_SDC          = $(SDC_FILE)
 
 # timing repair
-# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone.
-# Global-route estimates also price long wires above extraction, so a port
-# input wire across the partition (scan_in to a chain head) read 13 ps less
-# hold once routed. The margin covers both.
-export HOLD_SLACK_MARGIN = 20
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so
+# sign-off must leave 6 ps. At the ends that the repairs pad, the global-route
+# estimate reads hold up to 4.2 ps better than sign-off's extraction on the
+# scan shift paths, and under 2.4 ps at 99% of the other ends (run 11). The
+# 10 ps margin covers both. The few port inputs and SRAM pins that fall
+# further, up to 6.3 ps, are left to the repair after routing.
+export HOLD_SLACK_MARGIN = 10
 
 # global routing
 # The stock repair runs again on global-route parasitics. ASAP7 has no
@@ -97,6 +99,17 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 
 # detailed routing and fill
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
+
+# repair on extracted parasitics after detailed routing
+# routed_repair.tcl times the routed partition with the open extractor's
+# SPEF, which equals sign-off's, and pads every end under ROUTED_HOLD_FLOOR
+# (ps) up to ROUTED_HOLD_MARGIN. The floor is the 6 ps of flat timing. The
+# 1 ps above it keeps a round's own reroute from calling for another.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/routed_repair.tcl
+export EXTRACT_EXE           = openroad
+export ROUTED_REPAIR_ROUNDS  = 4
+export ROUTED_HOLD_FLOOR     = 6
+export ROUTED_HOLD_MARGIN    = 7
 
 # final
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl
