@@ -85,11 +85,12 @@ export PARTITION_SDC          = $(SDC_FILE)
 
 # timing repair
 # Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so
-# sign-off must leave 6 ps. At the ends that the repairs pad, the global-route
-# estimate reads hold up to 4.2 ps better than sign-off's extraction on the
-# scan shift paths, and under 2.4 ps at 99% of the other ends (run 11). The
-# 10 ps margin covers both. The few port inputs and SRAM pins that fall
-# further, up to 6.3 ps, are left to the repair after routing.
+# sign-off must leave 6 ps. On run 11, at the 2,166 ends that the repairs had
+# padded, the global-route estimate read hold at most 4 ps better than
+# sign-off's extraction at all but 15 of them (p99 2.3 ps on the scan shift
+# ends). The 10 ps margin covers the 6 ps and those 4 ps. The 15 others, port
+# inputs, SRAM pins and scan ends up to 6.4 ps off, are left to the repair
+# after routing.
 export HOLD_SLACK_MARGIN = 10
 
 # global routing
