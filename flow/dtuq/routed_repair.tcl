@@ -1,40 +1,12 @@
 # Hold and slew repair on extracted parasitics, with an ECO route each round
 
-# Each round times the layout with the extraction that sign-off uses, the
-# open extractor with the platform's rules. The router's own extraction
-# leaves out the via resistance, and on run 10 it read 26 ps more hold on the
-# tone inputs of u_pair4 than sign-off did.
+# The rounds are those of flow/common/routed_repair.tcl. On run 10 the
+# router's own extraction read 26 ps more hold on the tone inputs of u_pair4
+# than sign-off did.
 upvar #0 dtuq_plan plan
 source [file join [file dirname [info script]] floorplan.tcl]
 
-set block [ord::get_db_block]
-set rounds $::env(ROUTED_REPAIR_ROUNDS)
-set hold_margin $::env(ROUTED_HOLD_MARGIN)
-set hold_options [expr {[info exists ::env(ROUTED_HOLD_ARGS)] ? $::env(ROUTED_HOLD_ARGS) : {}}]
-set extract_script [file join [file dirname [info script]] .. common extract.tcl]
-set def_file $::env(RESULTS_DIR)/5_2_route_repair.def
-set spef_file $::env(RESULTS_DIR)/5_2_route_repair.spef
-
-proc extract_routed {script def_file spef_file log_file} {
-    write_def $def_file
-    set ::env(EXTRACT_DEF) $def_file
-    set ::env(EXTRACT_SPEF) $spef_file
-    exec $::env(EXTRACT_EXE) -no_init -exit $script >& $log_file
-    foreach scene [sta::scenes] {
-        read_spef -corner [$scene name] $spef_file
-    }
-}
-
-# Worst setup and hold over the corners, and the data nets over the slew limit
-proc routed_figures {} {
-    set setup 1e30
-    set hold 1e30
-    foreach scene [sta::scenes] {
-        set setup [expr {min($setup, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
-        set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
-    }
-    list $setup $hold [dict size [slow_loads]]
-}
+source [file join [file dirname [info script]] .. common routed_repair.tcl]
 
 # The input pins over the slew limit on each data net. Clock nets are left
 # to the plan and the tree, whose own limit is far tighter.
@@ -51,22 +23,6 @@ proc slow_loads {} {
         dict lappend loads [get_full_name $net] $pin
     }
     return $loads
-}
-
-# The pins of each signal net, with the places and sizes of their cells
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set signature {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend signature [$inst getName] [[$iterm getMTerm] getName] \
-                [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-        }
-        dict set pins [$net getName] [lsort $signature]
-    }
-    return $pins
 }
 
 proc pin_location {pin} {
@@ -150,10 +106,6 @@ proc split_slow_wires {} {
     }
 }
 
-proc count_cells {pattern} {
-    llength [get_cells -quiet $pattern]
-}
-
 # The clock plan stays as built.
 set_dont_touch [get_cells clock_*]
 
@@ -161,58 +113,10 @@ set_dont_touch [get_cells clock_*]
 # round's ECO route can move a wire's end by that much.
 set_max_transition [expr {0.9 * $::env(ROUTED_MAX_SLEW)}] [current_design]
 
-# The routing step reads no dont-use list, and its repairs would take the
-# delay cells.
-set_dont_use $::env(DONT_USE_CELLS)
-
-for {set round 1} {1} {incr round} {
-    set start [clock seconds]
-    extract_routed $extract_script $def_file $spef_file $::env(LOG_DIR)/5_2_route_extract_$round.log
-    lassign [routed_figures] setup hold slews
-    set line [format "Round %d: setup %.1f ps, hold %.1f ps, %d data nets over the slew aim" $round $setup $hold $slews]
-    if {$setup >= 0 && $hold >= 0 && $slews == 0} {
-        utl::info FLW 980 "$line; met."
-        break
-    }
-    if {$round > $rounds} {
-        utl::warn FLW 982 "$line; not met after $rounds rounds."
-        break
-    }
-
-    # edits, with the fill taken out so that new cells find free sites
-    set before [net_pins]
-    set split_before [count_cells slew_split*]
-    set hold_before [count_cells hold*]
-    remove_fillers
-    global_route -start_incremental
-    if {$slews > 0} {
-        split_slow_wires
-    }
-    if {$hold < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin {*}$hold_options
-    }
-    if {$setup < 0} {
-        repair_timing -setup -sequence $::env(SETUP_MOVE_SEQUENCE)
-    }
-    detailed_placement
-    filler_placement $::env(FILL_CELLS)
-    global_route -end_incremental
-
-    # ECO route of every net whose pins changed or moved
-    set after [net_pins]
-    set rewired 0
-    dict for {name signature} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rewired
-    }
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-
-    utl::info FLW 981 [format "%s; %d split buffers, %d hold buffers, %d nets routed again, %d s." \
-        $line [expr {[count_cells slew_split*] - $split_before}] [expr {[count_cells hold*] - $hold_before}] \
-        $rewired [expr {[clock seconds] - $start}]]
+proc slow_load_count {} {
+    dict size [slow_loads]
 }
+
+set hold_options [expr {[info exists ::env(ROUTED_HOLD_ARGS)] ? $::env(ROUTED_HOLD_ARGS) : {}}]
+repair_routed_rounds $::env(ROUTED_REPAIR_ROUNDS) 0 $::env(ROUTED_HOLD_MARGIN) $hold_options \
+    slow_load_count "data nets over the slew aim" split_slow_wires
