@@ -78,13 +78,13 @@ Sign-off must leave 6 ps of hold, the upper end of the flat-timing loss. Of
 the 2,166 ends above, the global-route estimate read 2,151 at most 4 ps
 better than sign-off. The margin for placement, the tree and global routing
 is therefore 6 + 4 = 10 ps (``HOLD_SLACK_MARGIN``). The 15 others, ten port
-inputs, two SRAM pins, two scan shift ends and a scan entry, come out below
-6 ps, and the repair after routing takes them.
+inputs, two SRAM pins, two scan shift ends and a scan entry, can come out
+below 6 ps, and the repair after routing takes them.
 
 The repair after routing reads sign-off's own numbers, so it needs no
 estimate margin. It stops once hold reaches the 6 ps floor
-(``ROUTED_HOLD_FLOOR``), and where an end is under the floor it pads to 7 ps
-(``ROUTED_HOLD_MARGIN``). The extra 1 ps keeps the wire changes of its own
+(``ROUTED_HOLD_FLOOR``). While the worst end is under the floor, each round
+pads every end under 7 ps up to 7 ps (``ROUTED_HOLD_MARGIN``). The extra 1 ps keeps the wire changes of its own
 ECO route from calling for another round. The rounds live in
 ``flow/common/routed_repair.tcl`` and serve both levels. The partition's hook
 mends slew and capacitance violations with the stock repair, while the top
