@@ -84,11 +84,14 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/post_cts.tcl
 export PARTITION_SDC          = $(SDC_FILE)
 
 # timing repair
-# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone.
-# Global-route estimates also price long wires above extraction, so a port
-# input wire across the partition (scan_in to a chain head) read 13 ps less
-# hold once routed. The margin covers both.
-export HOLD_SLACK_MARGIN = 20
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, so
+# sign-off must leave 6 ps. On run 11, at the 2,166 ends that the repairs had
+# padded, the global-route estimate read hold at most 4 ps better than
+# sign-off's extraction at all but 15 of them (p99 2.3 ps on the scan shift
+# ends). The 10 ps margin covers the 6 ps and those 4 ps. The 15 others, port
+# inputs, SRAM pins and scan ends up to 6.4 ps off, are left to the repair
+# after routing.
+export HOLD_SLACK_MARGIN = 10
 
 # global routing
 # The stock repair runs again on global-route parasitics. ASAP7 has no
@@ -97,6 +100,17 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 
 # detailed routing and fill
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill.tcl
+
+# repair on extracted parasitics after detailed routing
+# routed_repair.tcl times the routed partition with the open extractor's
+# SPEF, which equals sign-off's, and pads every end under ROUTED_HOLD_FLOOR
+# (ps) up to ROUTED_HOLD_MARGIN. The floor is the 6 ps of flat timing. The
+# 1 ps above it keeps a round's own reroute from calling for another.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/routed_repair.tcl
+export EXTRACT_EXE           = openroad
+export ROUTED_REPAIR_ROUNDS  = 4
+export ROUTED_HOLD_FLOOR     = 6
+export ROUTED_HOLD_MARGIN    = 7
 
 # final
 export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final.tcl
