@@ -10,17 +10,27 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Flip-chip bumps, modelled as a checkerboard: each rail has a bump every
-# 50 um in x and y, and the two rails are 25 um apart both ways. Four M9
-# straps of the kit's widest 2 um, centred 3 um apart, run under every bump
-# column of their rail, so that all four lie under the 16 um bump pad. M9 is
-# thin (0.4 ohm a square): with two 1.6 um straps a column and M8 every 25 um
-# for each rail, the drop reached 2.5% at the partitions, over the top's 2%.
-set plan(bump_pitch) 50.0
-set plan(bump_first) 12.5
-set plan(bump_straps) {-4.5 -1.5 1.5 4.5}
-set plan(m9_width) 2.0
-set plan(m8_width) 2.0
+# bumps and M8/M9 straps, shared with the feed points of sign-off
+set supply_file [open [file join [file dirname [info script]] supply_grid.txt]]
+foreach line [split [read $supply_file] \n] {
+    set line [string trim [regsub {#.*} $line {}]]
+    if {$line ne ""} {
+        set supply([lindex $line 0]) [lrange $line 1 end]
+    }
+}
+close $supply_file
+
+# Every bump pad must lie inside the core, or the feed points that sign-off
+# takes from the same file would fall off the straps.
+foreach rail {vdd vss} {
+    foreach axis {0 1} low [list $plan(core_x0) $plan(core_y0)] high [list $plan(core_x1) $plan(core_y1)] {
+        set first [lindex $supply(${rail}_first_bump) $axis]
+        set last [expr {$first + ([lindex $supply(${rail}_bumps) $axis] - 1) * $supply(bump_pitch)}]
+        if {$first - $supply(bump_pad) / 2 < $low || $last + $supply(bump_pad) / 2 > $high} {
+            utl::error FLW 969 "The [string toupper $rail] bump pads of supply_grid.txt reach outside the core."
+        }
+    }
+}
 
 # top grid, whose M9 straps are the supply pins that the bumps land on
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
@@ -33,14 +43,18 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # to the buses that climb over row two.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
-# M8 at a quarter of the bump pitch, so each M9 strap meets its rail every 12.5 um
-add_pdn_stripe -grid top -layer M8 -width $plan(m8_width) -spacing [expr {$plan(bump_pitch) / 8 - $plan(m8_width)}] \
-    -pitch [expr {$plan(bump_pitch) / 4}] -offset [expr {$plan(bump_first) - $plan(m8_width) / 2 - $plan(core_y0)}]
+# pdngen takes an M8 or M9 offset as the strap's centre, from the core's edge.
+set m8_pitch [expr {$supply(bump_pitch) / $supply(m8_per_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $supply(m8_width) -spacing [expr {$m8_pitch / 2 - $supply(m8_width)}] \
+    -pitch $m8_pitch -offset [expr {[lindex $supply(vdd_first_bump) 1] - $plan(core_y0)}]
 
-foreach {net rail_offset} [list VDD 0.0 VSS [expr {$plan(bump_pitch) / 2}]] {
-    foreach strap $plan(bump_straps) {
-        set x [expr {$plan(bump_first) + $rail_offset + $strap - $plan(m9_width) / 2 - $plan(core_x0)}]
-        add_pdn_stripe -grid top -layer M9 -width $plan(m9_width) -pitch $plan(bump_pitch) -offset $x -nets $net
+# Two straps a bump column, 4 um apart at their edges. With four straps 1 um
+# apart, pdngen left out the inner two without a message.
+foreach net {VDD VSS} {
+    set bump_x [lindex $supply([string tolower $net]_first_bump) 0]
+    foreach strap $supply(m9_straps) {
+        add_pdn_stripe -grid top -layer M9 -width $supply(m9_width) -pitch $supply(bump_pitch) \
+            -offset [expr {$bump_x + $strap - $plan(core_x0)}] -nets $net
     }
 }
 
