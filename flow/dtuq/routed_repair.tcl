@@ -216,3 +216,22 @@ for {set round 1} {1} {incr round} {
         $line [expr {[count_cells slew_split*] - $split_before}] [expr {[count_cells hold*] - $hold_before}] \
         $rewired [expr {[clock seconds] - $start}]]
 }
+
+# Port buffers must still stand where placement locked them.
+set held 0
+set loose {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN} || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[$inst getPlacementStatus] eq "LOCKED" && [$inst isDoNotTouch] && [$net isDoNotTouch]} {
+        incr held
+    } else {
+        lappend loose [$bterm getName]
+    }
+}
+if {[llength $loose] || !$held} {
+    utl::error FLW 983 "[llength $loose] port buffers are not held at their pins: [lrange $loose 0 9]"
+}
+utl::info FLW 984 "All $held port buffers are held at their pins."
