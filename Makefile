@@ -19,8 +19,9 @@ help:
 	@echo "make own-checks-dtuq_pair, own-checks-dtuq   the project's own sign-off scripts"
 
 # every landing: sources against the limits, the bench and its mutants, the
-# partition's placement and its equivalence, and the constraints of both levels
-ci: lock function dtuq_pair-place dtuq_pair-check dtuq_pair-equiv early
+# partition's placement and its equivalence, the constraints of both levels,
+# and the top's feed points against its grid file
+ci: lock function dtuq_pair-place dtuq_pair-check dtuq_pair-equiv early dtuq-feed-points-check
 
 lock:
 	signoff lock

@@ -15,7 +15,8 @@ DTUQ_SOURCES = $(dtuq_DESIGN) $(call design_list,dtuq,files) \
                $(wildcard flow/dtuq/*.sdc) $(dtuq_CONFIG) tools/synth.tcl tools/flow.mk \
                $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef $(DTUQ_PAIR_VIEWS)/dtuq_pair_slow.lib
 
-.PHONY: dtuq-synth dtuq-place dtuq-cts dtuq-route dtuq-final dtuq-check dtuq-early dtuq-picture
+.PHONY: dtuq-synth dtuq-place dtuq-cts dtuq-route dtuq-final dtuq-check dtuq-early dtuq-picture \
+        dtuq-feed-points dtuq-feed-points-check
 
 # stamps
 $(dtuq_BUILD)/stamps/synth: FORCE $(DTUQ_PAIR_VIEW_FILES)
@@ -90,3 +91,19 @@ doc/images/dtuq_routed.png: $(dtuq_BUILD)/6_final.gds
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(dtuq_BUILD)/6_final.def IMAGE_PNG=$@ \
 	    IMAGE_LEFS="$(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call orfs_variable,dtuq,$(name)))" \
 	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/common/save_image.tcl
+
+# Feed points of the top's IR check, from the grid file that pdn.tcl reads.
+# The check fails when the committed points differ from that file, and must
+# fail on the hand-edited copy of the test case.
+DTUQ_GRID = flow/dtuq/supply_grid.txt
+
+dtuq-feed-points:
+	$(PYTHON) scripts/feed_points.py --grid $(DTUQ_GRID) --config signoff/dtuq.toml --write
+
+dtuq-feed-points-check:
+	$(PYTHON) scripts/feed_points.py --grid $(DTUQ_GRID) --config signoff/dtuq.toml
+	@mkdir -p $(CHECKS_BUILD)/bad
+	sed -f tests/cases/feed_points_hand_edit.sed signoff/dtuq.toml > $(CHECKS_BUILD)/bad/feed_points.toml
+	! $(PYTHON) scripts/feed_points.py --grid $(DTUQ_GRID) --config $(CHECKS_BUILD)/bad/feed_points.toml \
+	    > $(CHECKS_BUILD)/bad/feed_points.txt
+	@echo "bad input rejected:" && cat $(CHECKS_BUILD)/bad/feed_points.txt
