@@ -1,11 +1,14 @@
-# Before placement repair: each port's buffer moves next to its pin and stays there
+# Before placement repair: each port's buffer moves next to its pin and is kept there
 
 # A buffer that global placement left away from its port makes the repair
 # buffer the port's own net, and the routed repair then splits that wire along
 # the detour (apb_prdata[23] in run 19, 407 ps against 320). Here each port
-# buffer takes the free site nearest its pin and is locked, and it and the
-# port's net are kept from sizing and buffering. Wires to the logic are then
-# inside nets, which the repairs buffer as usual.
+# buffer takes the free site nearest its pin, and it and the port's net are
+# kept from sizing and buffering. Wires to the logic are then inside nets,
+# which the repairs buffer as usual. The buffers stay movable: the slew pass
+# after global routing can still swap one for a larger cell, and a locked
+# one then overlapped its locked neighbour, so legalization must be free to
+# shift them by a few sites.
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
@@ -170,12 +173,11 @@ foreach entry $buffers {
     $inst setPlacementStatus PLACED
     $inst setOrient $orient
     $inst setLocation $x $y
-    $inst setPlacementStatus LOCKED
     take taken $y $x [expr {$x + $width}]
     $inst setDoNotTouch 1
     $net setDoNotTouch 1
     set farthest [expr {max($farthest, $best_reach)}]
     incr moved
 }
-utl::info FLW 971 [format "Locked %d port buffers beside their pins, the farthest %.2f um from its pin." \
+utl::info FLW 971 [format "Placed %d port buffers beside their pins, the farthest %.2f um from its pin." \
     $moved [ord::dbu_to_microns $farthest]]

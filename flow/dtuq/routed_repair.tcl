@@ -145,8 +145,21 @@ proc split_slow_wires {} {
             set load_x [expr {$load_x + $pin_x / [llength $pins]}]
             set load_y [expr {$load_y + $pin_y / [llength $pins]}]
         }
+        # A port buffer keeps its dont-touch mark, which only bars the split
+        # while the buffer's input pin moves to the new net.
+        set held {}
+        foreach pin $pins {
+            set inst [$block findInst [get_full_name [get_property $pin instance]]]
+            if {[$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                lappend held $inst
+            }
+        }
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins \
             -location [split_place $x $y $load_x $load_y] -buffer_name slew_split -net_name slew_split_wire
+        foreach inst $held {
+            $inst setDoNotTouch 1
+        }
     }
 }
 
@@ -217,7 +230,7 @@ for {set round 1} {1} {incr round} {
         $rewired [expr {[clock seconds] - $start}]]
 }
 
-# Port buffers must still stand where placement locked them.
+# Port buffers must still stand beside their pins.
 set held 0
 set loose {}
 foreach bterm [$block getBTerms] {
@@ -225,7 +238,10 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN} || [llength [$net getITerms]] != 1} continue
     set inst [[lindex [$net getITerms] 0] getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} continue
-    if {[$inst getPlacementStatus] eq "LOCKED" && [$inst isDoNotTouch] && [$net isDoNotTouch]} {
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    set reach [ord::dbu_to_microns [expr {abs([$pin xCenter] - [$cell xCenter]) + abs([$pin yCenter] - [$cell yCenter])}]]
+    if {$reach <= $::env(PORT_BUFFER_REACH) && [$inst isDoNotTouch] && [$net isDoNotTouch]} {
         incr held
     } else {
         lappend loose [$bterm getName]
@@ -234,4 +250,4 @@ foreach bterm [$block getBTerms] {
 if {[llength $loose] || !$held} {
     utl::error FLW 983 "[llength $loose] port buffers are not held at their pins: [lrange $loose 0 9]"
 }
-utl::info FLW 984 "All $held port buffers are held at their pins."
+utl::info FLW 984 "All $held port buffers lie within $::env(PORT_BUFFER_REACH) um of their pins."
