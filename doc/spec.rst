@@ -388,12 +388,47 @@ just outside the partition for a partition output.
 
 Partitions use M1 and M2 rails with M5 and M6 straps, and their supply pins are
 the M6 straps. The top adds M7 straps over everything, and M8 and M9 carry the
-main grid, fed from the chip's flip-chip bumps, which we model as feed points on
-the M9 straps under each bump. Each rail's bump column has four M9 straps of the
-kit's widest 2 um under its 16 um pad, and each rail has an M8 strap every
-12.5 um. M9 is thin (0.4 ohm a square), and with two 1.6 um straps a column
-and M8 every 25 um the drop reached 2.5% at the partitions. The static drop limit of 3% per rail is shared
-as 1% inside a partition and 2% at the top, with each SRAM drawing 3 mW.
+main grid. The static drop limit of 3% per rail is shared as 1% inside a
+partition and 2% at the top, with each SRAM drawing 3 mW.
+
+The top is fed from the chip's flip-chip bumps, which we model as feed points
+on the M9 straps under each bump. Each rail has a bump every 50 um in x and y,
+VDD from (12.5, 12.5) um and VSS from (37.5, 37.5) um, so the two rails form a
+checkerboard. Every bump whose 16 um pad lies inside the core is used, 100 for
+VDD and 81 for VSS. ``flow/dtuq/supply_grid.txt`` holds these figures and the
+strap sizes. ``pdn.tcl`` builds the grid from it, and
+``scripts/feed_points.py`` writes the feed points of sign-off from it (five
+points 3 um apart along each M9 strap under a pad).
+
+M9 is thin (0.4 ohm a square), so the drop is set mostly by how much M9 lies
+under each pad, and the kit allows M9 straps of at most 2 um. With two 1.6 um
+straps a column and an M8 strap every 25 um for each rail, the top read 2.5%
+(run 18). Four 2 um straps do not fit under a pad: 1 um apart, pdngen leaves
+out the inner two. Two 2 um straps a column with an M8 strap every 12.5 um for
+each rail read 1.26% on VDD and 1.21% on VSS (run 19, sign-off's IR check
+alone, feed points on the straps as built), which leaves 0.74 points of the
+top's 2% share on the worse rail. We therefore use two 2 um straps a column,
+centred 3 um either side of the bump and 4 um apart at their edges, and an M8
+strap every 12.5 um for each rail, VDD's centred on its bump rows. A third
+strap would still fit under the pad if the drop ever needs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M9 straps a bump column
+     - M8 pitch a rail
+     - Drop VDD / VSS
+   * - 18
+     - two of 1.6 um
+     - 25 um
+     - 2.5% (worse rail)
+   * - 19
+     - two of 2 um, 5.5 um west and 0.5 um east of the bump (90 VDD bumps)
+     - 12.5 um
+     - 1.26% / 1.21%
+
+The centred straps of run 21 have not yet been through the IR check.
 
 Scan uses eight chains in each partition and four at the top, stitched by
 location after the first global placement, each level balanced within 10%. In

@@ -234,8 +234,20 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 26,905
      -
+   * - 21
+     - dtuq
+     - 669b0fc
+     - routing repair, stopped (figures at global routing)
+     - +8.9
+     - 0
+     - +18.9
+     -
+     -
+     -
+     -
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
 :doc:`006_pair_routed`, :doc:`007_pair_signoff`, :doc:`008_top_route`,
-:doc:`009_pair_slvt_tree`, :doc:`010_top_clock_and_repair`.
+:doc:`009_pair_slvt_tree`, :doc:`010_top_clock_and_repair`,
+:doc:`012_top_grid_and_ports`.
