@@ -101,8 +101,21 @@ proc split_slow_wires {} {
             set load_x [expr {$load_x + $pin_x / [llength $pins]}]
             set load_y [expr {$load_y + $pin_y / [llength $pins]}]
         }
+        # A port buffer keeps its dont-touch mark, which only bars the split
+        # while the buffer's input pin moves to the new net.
+        set held {}
+        foreach pin $pins {
+            set inst [$block findInst [get_full_name [get_property $pin instance]]]
+            if {[$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                lappend held $inst
+            }
+        }
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pins \
             -location [split_place $x $y $load_x $load_y] -buffer_name slew_split -net_name slew_split_wire
+        foreach inst $held {
+            $inst setDoNotTouch 1
+        }
     }
 }
 
@@ -120,3 +133,26 @@ proc slow_load_count {} {
 set hold_options [expr {[info exists ::env(ROUTED_HOLD_ARGS)] ? $::env(ROUTED_HOLD_ARGS) : {}}]
 repair_routed_rounds $::env(ROUTED_REPAIR_ROUNDS) 0 $::env(ROUTED_HOLD_MARGIN) $hold_options \
     slow_load_count "data nets over the slew aim" split_slow_wires
+
+# Port buffers must still stand beside their pins.
+set block [ord::get_db_block]
+set held 0
+set loose {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN} || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    set reach [ord::dbu_to_microns [expr {abs([$pin xCenter] - [$cell xCenter]) + abs([$pin yCenter] - [$cell yCenter])}]]
+    if {$reach <= $::env(PORT_BUFFER_REACH) && [$inst isDoNotTouch] && [$net isDoNotTouch]} {
+        incr held
+    } else {
+        lappend loose [$bterm getName]
+    }
+}
+if {[llength $loose] || !$held} {
+    utl::error FLW 983 "[llength $loose] port buffers are not held at their pins: [lrange $loose 0 9]"
+}
+utl::info FLW 984 "All $held port buffers lie within $::env(PORT_BUFFER_REACH) um of their pins."
