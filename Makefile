@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/dtuq_pair.mk
 include flow/dtuq.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF_THREADS ?= 8
 
@@ -17,6 +18,7 @@ help:
 	@echo "make dtuq_pair-place, dtuq-place   a level through placement repair"
 	@echo "make dtuq_pair-final, dtuq-final   a level to GDS"
 	@echo "make own-checks-dtuq_pair, own-checks-dtuq   the project's own sign-off scripts"
+	@echo "make eco-tree     the RTL and bench with the late change, in build/eco/tree"
 
 # every landing: sources against the limits, the bench and its mutants, the
 # partition's placement and its equivalence, and the constraints of both levels

@@ -1,0 +1,24 @@
+# Late change: the patched tree, its synthesis, and the ECO on the routed partition
+
+include flow/common/stamp.mk
+
+ECO_BUILD   ?= build/eco
+ECO_TREE     = $(ECO_BUILD)/tree
+ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_COPIED   = rtl tb designs tests/models doc/spec.rst
+ECO_SOURCES  = $(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES) eco/tree_design.py
+
+.PHONY: eco-tree
+
+# patched tree
+# Patches apply in name order, so the RTL goes in before the bench that reads it.
+eco-tree: $(ECO_TREE)/designs/dtuq_pair.json $(ECO_TREE)/designs/dtuq.json
+
+$(ECO_BUILD)/stamps/tree: FORCE
+	$(call content_stamp,$(ECO_SOURCES))
+
+$(ECO_TREE)/designs/dtuq_pair.json $(ECO_TREE)/designs/dtuq.json &: $(ECO_BUILD)/stamps/tree
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	cp -r --parents $(ECO_COPIED) $(ECO_TREE)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
+	for design in $(ECO_TREE)/designs/*.json; do $(PYTHON) eco/tree_design.py --tree $(ECO_TREE) $$design || exit 1; done
