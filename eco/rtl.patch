@@ -88,15 +88,6 @@ diff --git a/rtl/dtuq_status_port.sv b/rtl/dtuq_status_port.sv
    input  logic [1:0]  ev_symbol_error,
    input  logic [1:0]  ev_update_discarded,
    input  logic [1:0]  ev_switch_error,
-@@ -48,7 +49,7 @@ module dtuq_status_port (
-   input  logic [5:0]  win_slots1
- );
- 
--  localparam int WORDS = 15;
-+  localparam int WORDS = 16;
- 
-   // Word numbers within a line
-   localparam int DTU_BYTES       = 0;
 @@ -60,6 +61,7 @@ module dtuq_status_port (
    localparam int FIRST_COUNTER   = 6;
    localparam int COUNTERS        = 8;
@@ -105,20 +96,24 @@ diff --git a/rtl/dtuq_status_port.sv b/rtl/dtuq_status_port.sv
  
    localparam logic [9:0] DTU_BYTES_MIN = 10'd64;
    localparam logic [9:0] DTU_BYTES_MAX = 10'd1020;
-@@ -89,7 +91,7 @@ module dtuq_status_port (
- 
-   // Word decode
+@@ -91,8 +93,10 @@ module dtuq_status_port (
    logic        access_line;
--  logic [14:0] word_hit;
-+  logic [15:0] word_hit;
+   logic [14:0] word_hit;
    logic [1:0]  line_hit;
++  logic        late_hit;
  
    assign access_line = access_addr[5];
-@@ -152,6 +154,21 @@ module dtuq_status_port (
++  assign late_hit    = access_valid && !access_addr[4] && (access_addr[3:0] == 4'(LATE));
+ 
+   always_comb begin
+     for (int i = 0; i < WORDS; i++)
+@@ -152,6 +156,23 @@ module dtuq_status_port (
      end
    end
  
 +  // Late copies
++  // Word 15 has its own event register, counter and select, apart from the
++  // arrays above, so the registers of the frozen netlist keep their names.
 +  logic [1:0]       late_event;
 +  logic [1:0][15:0] late_count;
 +
@@ -136,12 +131,36 @@ diff --git a/rtl/dtuq_status_port.sv b/rtl/dtuq_status_port.sv
    // Read words
    logic [1:0][WORDS-1:0][31:0] word;
  
-@@ -176,6 +193,8 @@ module dtuq_status_port (
-         word[l][FIRST_COUNTER+i] = {16'd0, counter[l][i]};
-     word[0][WINDOW]          = {10'd0, win_slots0, 7'd0, win_synced[0], win_next0};
-     word[1][WINDOW]          = {10'd0, win_slots1, 7'd0, win_synced[1], win_next1};
-+    word[0][LATE]            = {16'd0, late_count[0]};
-+    word[1][LATE]            = {16'd0, late_count[1]};
-   end
+@@ -180,15 +201,19 @@ module dtuq_status_port (
  
    // Read select stage
+   logic [1:0][WORDS-1:0] select;
++  logic [1:0]            late_select;
+   logic                  answer;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      select <= '0;
+-      answer <= 1'b0;
++      select      <= '0;
++      late_select <= '0;
++      answer      <= 1'b0;
+     end else begin
+-      for (int l = 0; l < 2; l++)
+-        select[l] <= access_write ? '0 : (word_hit & {WORDS{line_hit[l]}});
++      for (int l = 0; l < 2; l++) begin
++        select[l]      <= access_write ? '0 : (word_hit & {WORDS{line_hit[l]}});
++        late_select[l] <= !access_write && late_hit && line_hit[l];
++      end
+       answer <= access_valid;
+     end
+   end
+@@ -201,6 +226,8 @@ module dtuq_status_port (
+     for (int l = 0; l < 2; l++)
+       for (int i = 0; i < WORDS; i++)
+         read_data = read_data | (word[l][i] & {32{select[l][i]}});
++    for (int l = 0; l < 2; l++)
++      read_data = read_data | ({16'd0, late_count[l]} & {32{late_select[l]}});
+   end
+ 
+   always_ff @(posedge clk) begin
