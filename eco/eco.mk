@@ -22,3 +22,17 @@ $(ECO_TREE)/designs/dtuq_pair.json $(ECO_TREE)/designs/dtuq.json &: $(ECO_BUILD)
 	cp -r --parents $(ECO_COPIED) $(ECO_TREE)
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
 	for design in $(ECO_TREE)/designs/*.json; do $(PYTHON) eco/tree_design.py --tree $(ECO_TREE) $$design || exit 1; done
+
+# synthesis of the patched partition, as the frozen flow does it
+# The ECO copies the new registers' logic from this netlist, and sign-off
+# proves the layout against it.
+eco_pair_CONFIG = $(dtuq_pair_CONFIG)
+eco_pair_DESIGN = $(ECO_TREE)/designs/dtuq_pair.json
+eco_pair_BUILD  = $(ECO_BUILD)/synth
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/synth/1_2_yosys.v
+
+$(ECO_BUILD)/synth/1_2_yosys.v: $(ECO_TREE)/designs/dtuq_pair.json $(dtuq_pair_CONFIG) tools/synth.tcl tools/flow.mk \
+                                $(wildcard flow/dtuq_pair/*.sdc)
+	$(call synthesize,eco_pair)
