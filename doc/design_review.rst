@@ -195,3 +195,78 @@ runs: the packer's recovery after a core reset in mid-burst, bursts of the wrong
 length, the credit round trip against the eight return words, hold on the
 top-to-partition buses under 100 ps of skew, a track count of the north band,
 and chain balance after the late change.
+
+The late change (``DTUS_LATE``) was reviewed in the same way against the frozen
+RTL of the reorder queue and the status port. Its cases were worked cycle by
+cycle, and the doubtful ones were simulated on the frozen modules with 64-byte
+DTUs at 32 pages (W = 32). Cycles below are those of the partition's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A copy of the head comes while the head is released. The Late copies
+       table counts a copy decided in the release cycle as an in-window
+       duplicate only. The line decides nothing in that cycle, because the
+       release read holds its SRAM until the last word is read. The copy is
+       decided after the reads against the advanced ``next`` and counts as
+       late. With ``out_grant`` in cycle 30, a copy whose first word is on
+       ``ret_*`` in cycle 28 is an in-window duplicate, and one in cycles 29
+       to 33 is decided in cycle 35 as late.
+     - serious
+     - The RTL stays. The row is reworded: no copy is decided during a
+       release, a copy decided before it is an in-window duplicate and one
+       decided after it is late. With the line's buffer empty, the copy's
+       first word must be on ``ret_*`` two cycles before ``out_grant`` to be
+       dropped in the window.
+     - To be covered by bench ``late``: a copy of the head swept from 4
+       cycles before to 3 cycles after ``out_grant``, counts checked at
+       each offset
+   * - L2
+     - ``TIMEOUT`` is 20, head 11 is empty and 12 is held. A duplicate of 12
+       is followed back to back by a copy of 11. In the expiry cycle the
+       copy's first word is in the return input register, but the front
+       register holds the duplicate's last word, so 11 is skipped and the
+       copy is decided one cycle later as late. Sent alone at the same time,
+       the copy is stored. Reordering promises no skip while the copy's first
+       word is at the line's input, and Late copies gives that as the reason
+       why a skip and a decision never meet.
+     - minor
+     - No RTL change. The timer is held only for a start word that is the
+       next word the line takes, which still keeps every skip apart from
+       every decision. Reordering and the Late copies row are reworded to
+       say so.
+     - To be covered by bench ``late``: the copy right behind a dropped
+       duplicate, swept across the expiry, counted as lost and late
+   * - L3
+     - After a core reset the line stores DTU 10 and then takes a copy of 9,
+       which is behind. The first read of ``DTUS_LATE`` after the reset
+       returns 1, while Late copies says that it returns 0.
+     - minor
+     - The sentence is reworded: after the reset the counter reads 0 until
+       the first late copy is counted.
+     - To be covered by bench ``late``: a read right after the reset returns
+       0, and a read after the late copy returns 1
+   * - L4
+     - The Late change section counts about 100 gates. A trial synthesis of
+       the added logic alone at the slow corner (both event registers and
+       the select register of each line, the two counters, the word 15
+       decode and the merge into the read data) gave 38 flops and 146
+       gates, 24.2 um\ :sup:`2`, or 26.9 um\ :sup:`2` after the scan swap. In the routed
+       partition of run 11 the kept region is 12 x 12.5 um midway between the
+       reorder SRAMs, where the Floorplan section says beside them. The
+       status port's answer register lies about 100 um away at the west
+       edge.
+     - minor
+     - The estimate becomes 38 flops and about 150 gates. They still fill
+       the region to under a quarter once its fill and decap cells are
+       removed. The 16 gates that merge the count into the read data are
+       placed beside the answer register, outside the region.
+     - ECO layout run (planned): cells and area added inside and outside the
+       kept region
