@@ -36,3 +36,32 @@ eco-synth: $(ECO_BUILD)/synth/1_2_yosys.v
 $(ECO_BUILD)/synth/1_2_yosys.v: $(ECO_TREE)/designs/dtuq_pair.json $(dtuq_pair_CONFIG) tools/synth.tcl tools/flow.mk \
                                 $(wildcard flow/dtuq_pair/*.sdc)
 	$(call synthesize,eco_pair)
+
+# ECO on the routed partition
+# ECO_FROM is the frozen partition's build folder. The ECO writes the filled
+# database, and the stock flow's last stages make the final views and the GDS.
+ECO_FROM          ?= $(dtuq_pair_BUILD)
+eco_layout_CONFIG  = $(dtuq_pair_CONFIG)
+eco_layout_BUILD   = $(ECO_BUILD)/dtuq_pair
+ECO_LAYOUT         = $(eco_layout_BUILD)
+
+.PHONY: dtuq_pair_eco-final dtuq_pair_eco-abstract
+
+$(ECO_LAYOUT)/cones.tcl: $(ECO_BUILD)/synth/1_2_yosys.v $(ECO_FROM)/6_final.v eco/eco_cones.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/eco_cones.py --synth $< --frozen $(ECO_FROM)/6_final.v --cone 'u_status.late_*' --out $@
+
+$(ECO_LAYOUT)/6_1_fill.odb: $(ECO_LAYOUT)/cones.tcl eco/dtuq_pair_eco.tcl $(ECO_FROM)/6_final.odb
+	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
+	rm -f $(ECO_LAYOUT)/6_*
+	env ECO_FROM=$(abspath $(ECO_FROM)) ECO_CONES=$(abspath $<) \
+	    $(call orfs,eco_layout) run RUN_SCRIPT=$(abspath eco/dtuq_pair_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_FROM)/6_final.sdc $(ECO_LAYOUT)/6_1_fill.sdc
+	cp $(ECO_FROM)/6_final.sdc $(ECO_LAYOUT)/5_route.sdc
+
+dtuq_pair_eco-final: $(ECO_LAYOUT)/6_final.gds
+
+# The GDS merge's layer file is made afresh, as for the frozen partition.
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_1_fill.odb
+	rm -f $(ECO_LAYOUT)/objects/klayout.lyt
+	$(call orfs,eco_layout) do-6_final.sdc do-6_report do-gds
