@@ -90,7 +90,10 @@ proc connect {inst pin net} {
     touch $net
 }
 
+# Nets take a prefix of their own, since a netlist may not give a net and a
+# cell the same name.
 proc new_net {name} {
+    set name net_$name
     set net [odb::dbNet_create $::block $name]
     if {$net eq "NULL"} {
         utl::error FLW 972 "A net $name exists already."
@@ -116,10 +119,12 @@ proc new_cell {master_name name place} {
     return $inst
 }
 
-# The frozen state, restored after each legalization
+# Every frozen cell is locked until the database is written, since repair
+# and legalization may otherwise shift a neighbour of a new cell by a site.
 set start_status [dict create]
 foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
 }
 
 # places
@@ -309,20 +314,7 @@ global_connect
 
 # legalization
 # Fill goes out of the kept region and out of a window around the answer
-# registers, where the new cells are legalized. Every frozen cell is locked.
-proc legalize {} {
-    foreach inst [$::block getInsts] {
-        if {[dict exists $::start_status [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$::block getInsts] {
-        if {[dict exists $::start_status [$inst getName]]} {
-            $inst setPlacementStatus [dict get $::start_status [$inst getName]]
-        }
-    }
-}
+# registers, where the new cells are legalized.
 
 set margin [ord::microns_to_dbu 2.0]
 set window [ord::microns_to_dbu 6.0]
@@ -347,7 +339,7 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 980 "Removed $removed_fill fill cells from the kept region and beside the answer registers."
-legalize
+detailed_placement
 
 # scan enable
 # scan_en reaches the flops through a buffer tree, so each new flop takes
@@ -578,7 +570,7 @@ foreach inst [$block getInsts] {
         lappend added $inst
     }
 }
-legalize
+detailed_placement
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
@@ -613,4 +605,9 @@ set_propagated_clock [all_clocks]
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_placement -verbose
 
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+        $inst setPlacementStatus [dict get $start_status [$inst getName]]
+    }
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -65,3 +65,19 @@ dtuq_pair_eco-final: $(ECO_LAYOUT)/6_final.gds
 $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_1_fill.odb
 	rm -f $(ECO_LAYOUT)/objects/klayout.lyt
 	$(call orfs,eco_layout) do-6_final.sdc do-6_report do-gds
+
+# Views of the changed partition for the top, made as for the frozen one
+dtuq_pair_eco-abstract: $(ECO_LAYOUT)/6_final.gds
+	$(MAKE) --no-print-directory dtuq_pair-abstract dtuq_pair_BUILD=$(ECO_LAYOUT)
+
+# The own scan check on the changed partition: every chain shifts, and the
+# chains stay within 10% of each other.
+.PHONY: dtuq_pair_eco-scan
+dtuq_pair_eco-scan: $(ECO_LAYOUT)/6_final.gds
+	$(MAKE) --no-print-directory own-scan-dtuq_pair dtuq_pair_BUILD=$(ECO_LAYOUT) CHECKS_BUILD=$(ECO_BUILD)/checks
+
+# picture of the kept region after the ECO
+doc/images/dtuq_pair_eco.png: $(ECO_LAYOUT)/6_final.gds eco/eco_image.tcl
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_LAYOUT)/6_final.def IMAGE_PNG=$@ \
+	    IMAGE_LEFS="$(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call orfs_variable,dtuq_pair,$(name)))" \
+	    openroad -gui -exit -no_init -threads 4 eco/eco_image.tcl
