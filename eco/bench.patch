@@ -252,7 +252,7 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
      for (int partition = 0; partition < 8; partition++)
        foreach (partition_unlisted[i]) begin
          bit [11:0] address;
-@@ -1277,3 +1280,365 @@
+@@ -1277,3 +1280,373 @@
      wait_cycles(40);
      apb_expect(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "ID back in functional mode");
    endtask
@@ -311,7 +311,9 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
 +
 +  // The copy of the head from 0 to 5 cycles after its last word. Decided
 +  // before the head's release it is dropped in the window, and after it as
-+  // late, so LATE must count it from one offset on and not before.
++  // late. With no other word of the line waiting, the release comes a fixed
++  // time after the last word, and only the copy right behind it is decided
++  // before.
 +  task automatic late_at_release(int line);
 +    int moved [6];
 +    int turn;
@@ -332,8 +334,9 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
 +    end
 +    if (turn < 0)
 +      fail($sformatf("line %0d: no copy of the head up to 5 cycles after its last word was counted late", line));
-+    if (turn == 0)
-+      fail($sformatf("line %0d: a copy right behind the head's last word was counted late", line));
++    if (turn != 1)
++      fail($sformatf("line %0d: the first late copy of the head came %0d cycles after its last word, expected 1", line,
++                     turn));
 +
 +    // Copies in the window, of a held number and of a copy being written
 +    held = queues[line].next + 1;
@@ -479,6 +482,11 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
 +        fail($sformatf("line %0d: DTUS_DUPLICATE %0d - DTUS_LATE %0d, expected %0d copies dropped in the window and late copies",
 +                       line, duplicate[15:0], late[15:0], window_drops[line]));
 +    end
++    // Word 15 and no other word of the line holds the count
++    foreach (used[i])
++      apb_expect(line_address(used[i], 31), 32'hffff_ffff, 32'h0,
++                 $sformatf("unlisted word %0d of partition %0d beside a late count", 32 * (used[i] % 2) + 31,
++                           used[i] / 2));
 +    for (int line = 0; line < LINES; line++)
 +      expect_reorder_status(line);
 +    check_line_status(2);
