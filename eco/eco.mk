@@ -81,3 +81,21 @@ doc/images/dtuq_pair_eco.png: $(ECO_LAYOUT)/6_final.gds eco/eco_image.tcl
 	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_LAYOUT)/6_final.def IMAGE_PNG=$@ \
 	    IMAGE_LEFS="$(foreach name,TECH_LEF SC_LEF ADDITIONAL_LEFS,$(call orfs_variable,dtuq_pair,$(name)))" \
 	    openroad -gui -exit -no_init -threads 4 eco/eco_image.tcl
+
+# The top with the changed partition
+# The top's own layout stays as it was built. Its final files are copied, and
+# its GDS is merged again with the changed partition's GDS.
+ECO_TOP_FROM     ?= $(dtuq_BUILD)
+eco_top_CONFIG    = $(dtuq_CONFIG)
+eco_top_BUILD     = $(ECO_BUILD)/dtuq
+ECO_TOP           = $(eco_top_BUILD)
+ECO_TOP_COPIED    = 6_final.def 6_final.odb 6_final.v 6_final.sdc 6_final.spef
+
+.PHONY: dtuq_eco-final
+dtuq_eco-final: $(ECO_TOP)/6_final.gds
+
+$(ECO_TOP)/6_final.gds: $(ECO_LAYOUT)/6_final.gds $(ECO_TOP_COPIED:%=$(ECO_TOP_FROM)/%)
+	@mkdir -p $(ECO_TOP)/logs $(ECO_TOP)/reports $(ECO_TOP)/objects
+	cp $(ECO_TOP_COPIED:%=$(ECO_TOP_FROM)/%) $(ECO_TOP)/
+	rm -f $(ECO_TOP)/objects/klayout.lyt
+	$(call orfs,eco_top) do-gds DTUQ_PAIR_GDS=$(abspath $(ECO_LAYOUT)/6_final.gds)

@@ -7,13 +7,16 @@ patience = 4
 # Build folders; a run on private copies names them with -D NAME=FOLDER.
 [vars]
 top_build = "build/dtuq"
+eco_top = "build/eco/dtuq"
 pair_build = "build/eco/dtuq_pair"
 pair_views = "build/eco/dtuq_pair/abstract"
 
+# The top's layout is the frozen one, copied, with its GDS merged again on
+# the changed partition's GDS.
 [files]
 synth = "$top_build/1_2_yosys.v"
-def = "$top_build/6_final.def"
-gds = "$top_build/6_final.gds"
+def = "$eco_top/6_final.def"
+gds = "$eco_top/6_final.gds"
 
 # The partition is hardened once and placed eight times. Its views come from
 # its layout after the ECO, one Liberty per corner.
@@ -475,7 +478,7 @@ sources.VSS = [
   ["M9", 438.0, 431.5], ["M9", 438.0, 434.5], ["M9", 438.0, 437.5], ["M9", 438.0, 440.5], ["M9", 438.0, 443.5]
 ]
 
-# The top's own layout does not change: it is signed off again on the
+# The top's own layout does not change. It is signed off again on the
 # partition's views after the ECO, against its frozen database.
 [frozen]
 start = "$top_build/6_final.def"
