@@ -19,6 +19,7 @@ help:
 	@echo "make dtuq_pair-final, dtuq-final   a level to GDS"
 	@echo "make own-checks-dtuq_pair, own-checks-dtuq   the project's own sign-off scripts"
 	@echo "make eco-tree     the RTL and bench with the late change, in build/eco/tree"
+	@echo "make dtuq_pair_eco-final, dtuq_pair_eco-abstract, dtuq_eco-final   the late change on the routed layouts"
 
 # every landing: sources against the limits, the bench and its mutants, the
 # partition's placement and its equivalence, and the constraints of both levels

@@ -1,13 +1,4 @@
-# Late change on the routed partition: DTUS_LATE added to the frozen database
-#
-# The new registers come from the patched RTL's synthesis with the names it
-# gives them, and the cones of the status port's new registers are copied from
-# it (cones.tcl). The late decision is tapped from the frozen logic instead of
-# copying its deep cone: the RTL's behind_taken is duplicate & !front_window,
-# and a duplicate outside the window is exactly one whose front distance is
-# negative, so ev_late takes the duplicate event's D and front_distance[7].
-# Word 15 is ORed into the D inputs of the answer registers. Every object is
-# found by query, so a newer frozen partition serves as well.
+# Late change on the routed partition: DTUS_LATE added to the frozen database, every object found by query
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -233,6 +224,8 @@ proc signal_net {signal side} {
 }
 
 # copied cones
+# The status port's new registers take their logic from the patched
+# synthesis (cones.tcl). Gate and net names are new, register names match.
 set gate_nets [dict create]
 foreach entry $eco_gates {
     lassign $entry name master inputs outputs
@@ -260,6 +253,10 @@ foreach entry $eco_registers {
 }
 
 # late decision of each line
+# Its cone in the new netlist is deep and shared with the duplicate decision,
+# so it is tapped instead. A duplicate outside the window is exactly one whose
+# front distance is negative, so ev_duplicate's D and front_distance[7] give
+# behind_taken with the reset.
 set late_cells {}
 foreach line {0 1} {
     set prefix u_reorder.u_line$line

@@ -1,4 +1,4 @@
-# Late change: the patched tree, its synthesis, and the ECO on the routed partition
+# Late change: the patched tree, its synthesis, and the ECO on the routed layouts
 
 include flow/common/stamp.mk
 
