@@ -479,7 +479,10 @@ sources.VSS = [
 ]
 
 # The top's own layout does not change. It is signed off again on the
-# partition's views after the ECO, against its frozen database.
+# partition's views after the ECO, against its frozen database. Its final
+# files are copies of the frozen ones, and sign-off refuses a start that
+# equals the final layout ("frozen.start is the final layout itself"), so
+# this check and the two goals below fail to run until the top itself changes.
 [frozen]
 start = "$top_build/6_final.def"
 keep = ["logic", "placement", "pins", "outline"]
