@@ -31,9 +31,9 @@ Placement, clock and scan
 The counters, their event registers and the two late-decision registers are
 placed in the region kept between the reorder SRAMs (48.0 to 60.0 um by
 161.27 to 173.77 um). The select registers and the read-path gates are placed
-beside the answer registers, about 110 um south-west of the kept region. The ECO removes the
-1,461 fill cells in these two places, legalizes the new cells with every
-frozen cell locked and fills the gaps again.
+beside the answer registers, about 110 um south-west of the kept region. The
+ECO removes the 1,461 fill cells in these two places, legalizes the new cells
+with every frozen cell locked and fills the gaps again.
 
 .. image:: ../doc/images/dtuq_pair_eco.png
    :alt: The kept region after the ECO, the new cells highlighted in the middle
@@ -83,8 +83,9 @@ taken the patch over its 200 cells, so buffering is left out.
 
 That pass also took the reset's true value from an inverter that drives the
 frozen reset tree near the status port. Its new load 110 um away gave 485 ps
-of slew and took a frozen path (``u_table_store.staged_sum[2]``) to -54 ps. Register values are now taken from the
-buffer or inverter of the right polarity nearest the new load.
+of slew and took a frozen path (``u_table_store.staged_sum[2]``) to -54 ps.
+Register values are now taken from the buffer or inverter of the right
+polarity nearest the new load.
 
 The first leaf search picked leaves behind clock gates, which would have
 clocked the counters only while the gate is open. The search now follows each
@@ -100,7 +101,8 @@ Before and after
 ----------------
 
 Slack is sign-off's, from ``build/signoff/dtuq_pair.full`` (run 11) and
-``build/signoff/eco.layout``. The cell figures come from ``build/signoff/eco.logic``.
+``build/signoff/eco.layout``. The cell figures come from
+``build/signoff/eco.logic``.
 
 .. list-table::
    :header-rows: 1
@@ -151,10 +153,30 @@ and ir (antenna is not applicable on this kit). With ``--only
 frozen,placement,goals`` the goals passed: 181 cells added (at most 200), none
 moved, and the die at 22,861 um\ :sup:`2`.
 
-Not run on the changed partition: DRC and LVS, the bench, gate simulation,
-coverage and mutants (these wait for the bench patch), and a whole run, so the
-partition is not signed off in its changed state. The views for the top were
-written (``make dtuq_pair_eco-abstract``), and the LEF equals the frozen one.
-The new scan links leave 12.3 ps of hold inside the partition against the
-frozen worst of 16.2 ps, and flat timing at the top reads hold inside a
-partition 4 to 6 ps worse, which the top's own run has to confirm.
+A rebuild from a clean tree with the bench patch in place (``make
+dtuq_pair_eco-final``) gave the same synthesized netlist, cone list, final DEF
+and final netlist, byte for byte, so these runs stand for the layout of this
+commit.
+
+The views for the top were written (``make dtuq_pair_eco-abstract``), and the
+LEF equals the frozen one. ``make dtuq_eco-final`` copies the top's final
+files and merges its GDS again with the changed partition. On these,
+``signoff run signoff/dtuq_eco.toml --only slack,clocks,electrical``
+(``build/signoff/eco.top_timing``) passed slack and clocks with setup
++4.2 ps and hold +8.9 ps, the figures of run 19. Electrical failed on the one pin that
+``signoff/pending`` already lists (``output613/A``, 407 ps against 320).
+These are the partition's timing views, not flat timing, so the 12.3 ps of
+hold on the new scan links inside the partition, against the frozen worst of
+16.2 ps, is not yet seen with the 4 to 6 ps that flat timing takes off.
+
+The top's ``frozen`` check and its goals on added and moved cells did not
+run. The top's final layout is the frozen one, and sign-off refuses it as its
+own start::
+
+    ERROR frozen       0 of 1 items passed, 14 s
+            error run: frozen.start is the final layout itself
+
+Not run on the changed partition: the bench, coverage and mutants with the
+bench patch (run apart from this record), the remaining checks of a whole run
+and the whole run itself, so the partition is not signed off in its changed
+state.
