@@ -163,8 +163,9 @@ LEF equals the frozen one. ``make dtuq_eco-final`` copies the top's final
 files and merges its GDS again with the changed partition. On these,
 ``signoff run signoff/dtuq_eco.toml --only slack,clocks,electrical``
 (``build/signoff/eco.top_timing``) passed slack and clocks with setup
-+4.2 ps and hold +8.9 ps, the figures of run 19. Electrical failed on the one pin that
-``signoff/pending`` already lists (``output613/A``, 407 ps against 320).
++4.2 ps and hold +8.9 ps, the figures of run 19. Electrical failed on the
+one pin that ``signoff/pending`` already lists (``output613/A``, 407 ps
+against 320).
 These are the partition's timing views, not flat timing, so the 12.3 ps of
 hold on the new scan links inside the partition, against the frozen worst of
 16.2 ps, is not yet seen with the 4 to 6 ps that flat timing takes off.
