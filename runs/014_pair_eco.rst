@@ -64,8 +64,44 @@ leaf, so that the ripple carry from bit 0 to bit 15 loses nothing to skew:
 Sign-off's worst clock slew rose from 23.5 ps to 33.2 ps (at
 ``late_count[22]``, limit 60 ps). Each new flop is stitched after the nearest
 flop of a chain whose QN reaches the next scan input with no buffer between,
-five new flops at most to a chain. Chain 0 took three and the others five
-each. ``make dtuq_pair_eco-scan`` shifts all eight chains of the ECO netlist::
+five new flops at most to a chain. The script lists every insertion in
+``reports/eco_changes.rpt`` of the ECO's build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Chain
+     - New flops (``u_status.`` left out)
+     - After the frozen flop
+   * - 0
+     - ``late_event[1]``, ``late_select[0]``, ``late_select[1]``
+     - ``u_assembler.req_data[32]``, ``u_table_store.head_data[28]``
+   * - 1
+     - ``late_count[6]`` to ``[9]``, ``late_event[0]``
+     - ``u_assembler.req_data[81]``
+   * - 2
+     - ``late_count[17]``, ``[19]``, ``[21]``, ``[25]``, ``[27]``
+     - ``u_reorder.out_seq[0]``, ``[1]``, ``[4]``, ``[5]``
+   * - 3
+     - ``late_count[12]``, ``[13]``, ``[15]``, ``[18]``, ``[24]``
+     - ``u_reorder.out_eop``, ``fetch_last``, ``u_line0.front_distance[6]``
+   * - 4
+     - ``late_count[14]``, ``[16]``, ``[20]``, ``[22]``, ``[23]``
+     - ``u_reorder.u_line1.u_buffer.g_entry[4].word[131]``, ``u_reorder.fetch_first``
+   * - 5
+     - both ``ev_late``, ``late_count[0]``, ``[10]``, ``[11]``
+     - ``u_reorder.u_line0.u_buffer.g_entry[0].word[23]``
+   * - 6
+     - ``late_count[1]``, ``[2]``, ``[26]``, ``[28]``, ``[29]``
+     - ``u_reorder.in_data[46]``
+   * - 7
+     - ``late_count[3]`` to ``[5]``, ``[30]``, ``[31]``
+     - ``u_reorder.u_line1.u_buffer.g_entry[2].word[95]`` and ``[4].word[100]``,
+       ``u_reorder.in_data[83]``
+
+Chain 0 has three new flops and the others five each. ``make
+dtuq_pair_eco-scan`` shifts all eight chains of the ECO netlist::
 
     FIGURE scan_spread_pct 0.43
     FIGURE scan_shift_failed_chains 0
