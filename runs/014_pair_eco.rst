@@ -213,7 +213,12 @@ own start::
     ERROR frozen       0 of 1 items passed, 14 s
             error run: frozen.start is the final layout itself
 
-Not run on the changed partition: the bench, coverage and mutants with the
-bench patch (run apart from this record), the remaining checks of a whole run
-and the whole run itself, so the partition is not signed off in its changed
-state.
+With ``--only drc,lvs,gatesim`` (``build/signoff/eco.decks``, 23 minutes) the
+changed partition passed DRC (3 of 3, on 49 of the die's 242 windows that the
+run drew), LVS (7 of 7) and gate simulation (24 of 24, the twelve bench runs
+with the bench patch on the synthesized and the final netlist).
+
+Not run on the changed partition: the bench, coverage and mutants (run apart
+from this record with the bench patch), lock, rebuilt, levels, faults and
+record, and a whole run in one piece, so the partition is not signed off in
+its changed state.
