@@ -51,36 +51,80 @@ model:
 # read it, so parallel runs must wait for the DEF.
 $(dtuq_pair_BUILD)/3_6_place_repair_timing.odb: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def ;
 
-# Sign-off of every level from a clean checkout: both levels to GDS, the
-# sign-off command on each, then the project's own checks, which read the
-# command's parasitics and reports.
+# Sign-off of every level from a clean checkout, in both states: the frozen
+# design and the design with the late change. Each level goes to GDS, then the
+# sign-off command runs on it, then the project's own checks, which read the
+# command's parasitics and reports. SIGNOFF_ARGS takes --record for a run that
+# renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+PAIR_ECO_SIGNOFF ?= build/signoff/dtuq_pair_eco.full
+TOP_ECO_SIGNOFF  ?= build/signoff/dtuq_eco.full
 
-.PHONY: signoff signoff-dtuq_pair signoff-dtuq handoff
+# the own checks of the changed state, on its layouts and sign-off runs
+ECO_STATE = dtuq_pair_BUILD=$(ECO_LAYOUT) dtuq_BUILD=$(ECO_TOP) DTUQ_PAIR_VIEWS=$(ECO_LAYOUT)/abstract \
+            PAIR_SIGNOFF=$(PAIR_ECO_SIGNOFF) TOP_SIGNOFF=$(TOP_ECO_SIGNOFF) CHECKS_BUILD=build/checks/eco \
+            dtuq_pair_DESIGN=$(ECO_TREE)/designs/dtuq_pair.json dtuq_DESIGN=$(ECO_TREE)/designs/dtuq.json
 
-signoff: signoff-dtuq_pair own-checks-dtuq_pair signoff-dtuq own-checks-dtuq
+.PHONY: signoff signoff-frozen signoff-eco signoff-dtuq_pair signoff-dtuq signoff-dtuq_pair_eco signoff-dtuq_eco \
+        own-after-dtuq_pair own-after-dtuq own-checks-dtuq_pair_eco own-checks-dtuq_eco handoff handoff-frozen handoff-eco handoff-state
+
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: own-after-dtuq_pair own-after-dtuq
+
+signoff-eco: signoff-dtuq_pair_eco own-checks-dtuq_pair_eco signoff-dtuq_eco own-checks-dtuq_eco
 
 signoff-dtuq_pair: dtuq_pair-final
-	signoff run signoff/dtuq_pair.toml -j $(SIGNOFF_THREADS) --out $(PAIR_SIGNOFF)
+	signoff run signoff/dtuq_pair.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(PAIR_SIGNOFF)
 
 signoff-dtuq: dtuq-final signoff-dtuq_pair
-	signoff run signoff/dtuq.toml -D pair_views=$(DTUQ_PAIR_VIEWS) \
+	signoff run signoff/dtuq.toml -D pair_views=$(DTUQ_PAIR_VIEWS) $(SIGNOFF_ARGS) \
 	    -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF)
 
-# Hand-off views for chip integration: layout, abstract, timing views by
-# corner, netlist, sign-off parasitics by corner and the constraints, for the
-# partition and for the assembled subsystem.
+signoff-dtuq_pair_eco: dtuq_pair_eco-final eco-tree
+	signoff run signoff/dtuq_pair_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(PAIR_ECO_SIGNOFF)
+
+signoff-dtuq_eco: dtuq_eco-final dtuq_pair_eco-abstract eco-tree signoff-dtuq_pair_eco
+	signoff run signoff/dtuq_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(TOP_ECO_SIGNOFF)
+
+# The own checks read the sign-off runs, so they wait for them.
+own-after-dtuq_pair: signoff-dtuq_pair
+	$(MAKE) --no-print-directory own-checks-dtuq_pair
+
+own-after-dtuq: signoff-dtuq
+	$(MAKE) --no-print-directory own-checks-dtuq
+
+own-checks-dtuq_pair_eco: signoff-dtuq_pair_eco
+	$(MAKE) --no-print-directory own-checks-dtuq_pair $(ECO_STATE)
+
+own-checks-dtuq_eco: signoff-dtuq_eco
+	$(MAKE) --no-print-directory own-checks-dtuq $(ECO_STATE)
+	$(MAKE) --no-print-directory own-frozen-dtuq_eco
+
+# Hand-off views for chip integration, for each state: layout, abstract,
+# timing views by corner, netlist, sign-off parasitics by corner and the
+# constraints, for the partition and for the assembled subsystem.
 HANDOFF ?= build/handoff
 
-handoff: dtuq-final dtuq_pair-abstract dtuq-abstract
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/dtuq_pair $(HANDOFF)/dtuq
-	cp $(dtuq_pair_BUILD)/6_final.gds $(HANDOFF)/dtuq_pair/dtuq_pair.gds
-	cp $(dtuq_pair_BUILD)/6_final.v $(HANDOFF)/dtuq_pair/dtuq_pair.v
-	cp $(DTUQ_PAIR_VIEW_FILES) $(HANDOFF)/dtuq_pair/
-	cp flow/dtuq_pair/func.sdc flow/dtuq_pair/shift.sdc flow/dtuq_pair/interfaces.sdc $(HANDOFF)/dtuq_pair/
-	for corner in SS FF TT; do cp $(PAIR_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/dtuq_pair/dtuq_pair_$$corner.spef; done
-	cp $(dtuq_BUILD)/6_final.gds $(HANDOFF)/dtuq/dtuq.gds
-	cp $(dtuq_BUILD)/6_final.v $(HANDOFF)/dtuq/dtuq.v
-	cp $(DTUQ_VIEW_FILES) $(HANDOFF)/dtuq/
-	cp flow/dtuq/func.sdc flow/dtuq/shift.sdc $(HANDOFF)/dtuq/
-	for corner in SS FF TT; do cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF)/dtuq/dtuq_$$corner.spef; done
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+handoff: handoff-frozen handoff-eco
+
+handoff-frozen: dtuq-final dtuq_pair-abstract
+	$(MAKE) --no-print-directory handoff-state HANDOFF_STATE=$(HANDOFF)/frozen
+
+handoff-eco: dtuq_eco-final dtuq_pair_eco-abstract
+	$(MAKE) --no-print-directory handoff-state HANDOFF_STATE=$(HANDOFF)/eco $(ECO_STATE)
+
+# One state's views; the layouts must exist, since this target builds only views.
+handoff-state: dtuq-abstract
+	rm -rf $(HANDOFF_STATE) && mkdir -p $(HANDOFF_STATE)/dtuq_pair $(HANDOFF_STATE)/dtuq
+	cp $(dtuq_pair_BUILD)/6_final.gds $(HANDOFF_STATE)/dtuq_pair/dtuq_pair.gds
+	cp $(dtuq_pair_BUILD)/6_final.v $(HANDOFF_STATE)/dtuq_pair/dtuq_pair.v
+	cp $(DTUQ_PAIR_VIEW_FILES) $(HANDOFF_STATE)/dtuq_pair/
+	cp flow/dtuq_pair/func.sdc flow/dtuq_pair/shift.sdc flow/dtuq_pair/interfaces.sdc $(HANDOFF_STATE)/dtuq_pair/
+	for corner in SS FF TT; do cp $(PAIR_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_STATE)/dtuq_pair/dtuq_pair_$$corner.spef; done
+	cp $(dtuq_BUILD)/6_final.gds $(HANDOFF_STATE)/dtuq/dtuq.gds
+	cp $(dtuq_BUILD)/6_final.v $(HANDOFF_STATE)/dtuq/dtuq.v
+	cp $(DTUQ_VIEW_FILES) $(HANDOFF_STATE)/dtuq/
+	cp flow/dtuq/func.sdc flow/dtuq/shift.sdc $(HANDOFF_STATE)/dtuq/
+	for corner in SS FF TT; do cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_STATE)/dtuq/dtuq_$$corner.spef; done
+	cd $(HANDOFF_STATE) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
