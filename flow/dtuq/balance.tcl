@@ -50,9 +50,13 @@ proc pad_pin {pin cell} {
 
 # The top's tree buffers become SLVT, as the partition's do, so that a bus
 # between a tap and a partition sees the same kind of buffer at both ends.
+# The APB tree behind the clock selection goes too: with it in LVT, shift
+# mode read hold at -22 ps at the fast corner from the APB flops to the
+# status fan-out.
 proc clock_tree_slvt {} {
     set swapped 0
-    set todo [list [[[ord::get_db_block] findBTerm clk] getNet]]
+    set block [ord::get_db_block]
+    set todo [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
     set seen [dict create]
     while {[llength $todo]} {
         set todo [lassign $todo net]
@@ -62,7 +66,7 @@ proc clock_tree_slvt {} {
             if {[dict exists $seen [$inst getName]]} continue
             dict set seen [$inst getName] 1
             set master [[$inst getMaster] getName]
-            if {![regexp {^(BUF|ICG)} $master]} continue
+            if {![regexp {^(BUF|ICG|AO22)} $master]} continue
             if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_[LR]$} $master -> size]} {
                 set kept [$inst isDoNotTouch]
                 $inst setDoNotTouch 0
