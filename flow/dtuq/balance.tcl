@@ -4,8 +4,7 @@
 # Delay buffers can only make a branch later, so the latest tap or partition
 # flop sets the window, and the taps, the partition pins and the test-mode
 # selection that come early are delayed into it. Times are late arrivals at
-# the slow corner. The plan in cts.tcl gives the taps their latency with wire
-# and buffers of the partitions' kind, so few of them should need delay here.
+# the slow corner.
 
 # Register clock pins below a net, through buffers, inverters and clock gates
 proc clock_pins_below {net} {
@@ -96,9 +95,8 @@ proc balance_clock {stage} {
     # The plan buffers are kept from the repairs, but take delay buffers here.
     unset_dont_touch [get_cells clock_*]
 
-    # A partition clock pin that comes early takes its delay buffers ahead of
-    # its node, so that the taps of its column, which hang on the same node,
-    # move with it and the buses between them keep their common path.
+    # A partition clock pin that comes early takes its delay buffers right
+    # ahead of the pin, so that the partition still sees a sharp edge.
     set pair_pins [get_pins -of_objects [get_cells -filter "ref_name == dtuq_pair" *] -filter "name == clk"]
     set taps {}
     foreach inst [$block getInsts] {
@@ -121,9 +119,8 @@ proc balance_clock {stage} {
     utl::info FLW 974 [format "%s: latest flops at %.1f ps, window from %.1f ps." $stage $latest $target]
 
     foreach pin $pair_pins {
-        set pair [string range [get_full_name [get_property $pin instance]] 6 end]
         while {[get_property $pin arrival_max_rise] + $internal_early < $target} {
-            pad_pin [get_pins clock_node_$pair/A] $pin_pad_cell
+            pad_pin $pin $pin_pad_cell
             estimate_parasitics {*}$::balance_parasitics
         }
     }

@@ -40,7 +40,7 @@ proc clock_buffer {name x y input {cell BUFx16f_ASAP7_75t_SL}} {
 # last at the end point and named name, the others after stem; returns the
 # net of the last one. A line that leaves a point with many others starts
 # with a buffer at that point, so the point drives no long wire.
-proc clock_line {name x0 y0 x1 y1 step input {stem ""} {lead 0} {cell BUFx16f_ASAP7_75t_SL}} {
+proc clock_line {name x0 y0 x1 y1 step input {stem ""} {lead 0}} {
     if {$stem eq ""} {
         set stem $name
     }
@@ -50,7 +50,7 @@ proc clock_line {name x0 y0 x1 y1 step input {stem ""} {lead 0} {cell BUFx16f_AS
     for {set index [expr {$lead ? 0 : 1}]} {$index <= $count} {incr index} {
         set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
         set y [expr {$y0 + ($y1 - $y0) * $index / $count}]
-        set net [clock_buffer [expr {$index == $count ? $name : "${stem}_$index"}] $x $y $net $cell]
+        set net [clock_buffer [expr {$index == $count ? $name : "${stem}_$index"}] $x $y $net]
     }
     return $net
 }
@@ -95,89 +95,77 @@ for {set column 0} {$column < 4} {incr column} {
     set channel_x($column) [expr {$plan(column_x$column) - $plan(x_channel) / 2}]
 }
 
-# One trunk along the channel between the rows, one wire from a buffer at the
-# pin to the root at the centre of the partition clock pins.
+# Two trunks along the channel between the rows, each one wire from a buffer
+# at the pin. The first feeds only the H-tree to the partitions, whose flops
+# are the latest in the design and wait for every stage of it. The second
+# feeds the bases of the top's flops, which hang on it where it crosses the
+# channels of columns 0 and 1 and, for columns 2 and 3, at the centre.
 set port_box [$clock_port getBBox]
 set port_x [expr {[microns [$port_box xMax]] + 1.0}]
 set trunk [clock_buffer clock_pin $port_x $mid_y $clock_net $strong]
+set top_trunk [clock_buffer clock_top $port_x $mid_y $clock_net $strong]
+set base(0) [clock_buffer clock_base_0 $channel_x(0) $mid_y $top_trunk $strong]
+set base(1) [clock_buffer clock_base_1 $channel_x(1) $mid_y $top_trunk $strong]
+set east [clock_buffer clock_east $centre_x $mid_y $top_trunk]
 
 # H-tree from the root to a node in each column's channel (the west band for
 # column 0) where it meets the channel between the rows. The root is a pair
 # of buffers, one for each half, and each node is a pair, one for the
 # partition above and one for the partition below, so that no buffer drives
-# two long wires.
+# two long wires. The partition clock pins hang on nothing else.
 foreach side {west east} {
     set half_x($side) [expr {$side eq "west" ? ($channel_x(0) + $channel_x(1)) / 2 : ($channel_x(2) + $channel_x(3)) / 2}]
     set root($side) [clock_buffer clock_root_$side $centre_x $mid_y $trunk $strong]
     set half($side) [clock_buffer clock_half_$side $half_x($side) $mid_y $root($side) $strong]
 }
-foreach iterm $pair_pins {
-    set pair [string range [[$iterm getInst] getName] 6 end]
-    set column [expr {$pair % 4}]
+for {set column 0} {$column < 4} {incr column} {
     set side [expr {$column < 2 ? "west" : "east"}]
-    set node($pair) [clock_buffer clock_node_$pair $channel_x($column) $mid_y $half($side) $strong]
-    $iterm connect $node($pair)
-    lassign [$iterm getAvgXY] found x pin_y($pair)
-    set pin_y($pair) [microns $pin_y($pair)]
+    foreach iterm $pair_pins {
+        set pair [string range [[$iterm getInst] getName] 6 end]
+        if {$pair % 4 == $column} {
+            $iterm connect [clock_buffer clock_node_$pair $channel_x($column) $mid_y $half($side) $strong]
+        }
+    }
 }
 
-# The top's flops hang on the partitions' own nodes. Beside each partition
-# clock pin a column buffer on the same wire starts a spine along the column's
-# channel to the band beyond the partition: the north band for the row-two
-# partition and the south band for the row-one partition. A bus between a
-# partition and its band then shares the node and the wire up to the pin, and
-# the spine and the tap line after the pin stand in for the partition's own
-# tree, with wire and SLVT buffers like it.
+# The top's flops take their clock from a base buffer beside the trunk where
+# it crosses the channels of columns 0 and 1, and from lines east of the root
+# for columns 2 and 3. Every column's channel carries a spine up and
+# down to the bands. These flops come earlier than the partitions' flops and
+# are delayed later.
+set base(2) [clock_line clock_base_2 $centre_x $mid_y $channel_x(2) $mid_y $step $east]
+set base(3) [clock_line clock_base_3 $centre_x $mid_y $channel_x(3) $mid_y $step $east]
 set taps {}
 set spines {}
 for {set column 0} {$column < 4} {incr column} {
     set x $channel_x($column)
     set middle [expr {$plan(column_x$column) + $plan(pair_width) / 2}]
-    foreach {side pair band_y} [list north [expr {$column + 4}] $north_y south $column $south_y] {
-        set start($side) [clock_buffer clock_column_${side}_$column $x $pin_y($pair) $node($pair) $strong]
-        set spine [clock_line clock_${side}_$column $x $pin_y($pair) $x $band_y $step $start($side) "" 0 $strong]
-        lappend spines [list $spine $x $band_y]
-        set spine_end($side,$column) $spine
-        lappend taps [list [clock_line clock_tap_${side}_$column $x $band_y $middle $band_y $step $spine \
-                                clock_band_${side}_$column] $middle $band_y]
-    }
-
-    # The slices in the channel between the rows drive the row-two partition,
-    # so their tap comes back down the channel from beside that partition's pin.
-    set back [clock_line clock_channel_$column $x $pin_y([expr {$column + 4}]) $x $mid_y $step $start(north)]
-    lappend taps [list [clock_line clock_tap_channel_$column $x $mid_y $middle $mid_y $step $back \
-                            clock_band_channel_$column] $middle $mid_y]
+    set spine [clock_line clock_north_$column $x $mid_y $x $north_y $step $base($column)]
+    lappend spines [list $spine $x $north_y]
+    lappend taps [list [clock_line clock_tap_north_$column $x $north_y $middle $north_y $step $spine clock_band_north_$column 1] $middle $north_y]
+    set spine [clock_line clock_south_$column $x $mid_y $x $south_y $step $base($column)]
+    lappend spines [list $spine $x $south_y]
+    lappend taps [list [clock_line clock_tap_south_$column $x $south_y $middle $south_y $step $spine clock_band_south_$column] $middle $south_y]
+    lappend taps [list [clock_line clock_tap_channel_$column $x $mid_y $middle $mid_y $step $base($column) clock_band_channel_$column] $middle $mid_y]
 }
 
-# The west band holds the APB side, the scheduler, the OLR slice and the reset
-# fan-out over its whole height, and talks to every partition. Its taps turn
-# back from the ends of column 0's spines, so that they come as late as the
-# bands without delay buffers.
+# The west band holds the APB side, the scheduler and the OLR slice over its
+# whole height, so it has a tap above and below the channel.
 set west_x [expr {($plan(core_x0) + $plan(column_x0)) / 2}]
-foreach {name side y} [list west_north north [expr {($mid_y + $north_y) / 2}] \
-                           west_south south [expr {($mid_y + $south_y) / 2}]] {
-    set band_y [expr {$side eq "north" ? $north_y : $south_y}]
-    lappend taps [list [clock_line clock_tap_$name $channel_x(0) $band_y $west_x $y $step $spine_end($side,0) \
-                            clock_$name] $west_x $y]
+foreach {name y} [list west_north [expr {($mid_y + $north_y) / 2}] west_south [expr {($mid_y + $south_y) / 2}]] {
+    set spine [clock_line clock_$name $channel_x(0) $mid_y $west_x $y $step $base(0)]
+    lappend taps [list [clock_buffer clock_tap_$name $west_x $y $spine] $west_x $y]
 }
 
 # Each clock gate moves to the middle of the flops that it clocks, and takes
 # a tap of its own from the spine that reaches it first, so the tree behind
-# it stays short and the tree builder adds no levels ahead of it. The gates'
-# trees are the latest of the top, so their lines leave the spine's end with
-# no buffer of their own there. A spine's reach is its estimated arrival,
-# about 0.6 ps for each um of line and 10 ps for each gate that it already
-# drives. A hard cap of four gates a spine sent two gates to a farther column
-# and made them 30 to 60 ps later than on the crowded one.
+# it stays short and the tree builder adds no levels ahead of it. A spine's
+# reach is its estimated arrival and about 1 ps for each um of line.
 estimate_parasitics -placement
 set spines [lmap spine $spines {
     lassign $spine net x y
     list $net $x $y [get_property [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"] arrival_max_rise]
 }]
-set gates [dict create]
-foreach spine $spines {
-    dict set gates [[lindex $spine 0] getName] 0
-}
 set gate_index 0
 foreach iterm $loads {
     set inst [$iterm getInst]
@@ -199,22 +187,20 @@ foreach iterm $loads {
     set nearest ""
     foreach spine $spines {
         lassign $spine net spine_x spine_y arrival
-        set reach [expr {$arrival + 0.6 * (abs($x - $spine_x) + abs($y - $spine_y)) + 10.0 * [dict get $gates [$net getName]]}]
+        set reach [expr {$arrival + abs($x - $spine_x) + abs($y - $spine_y)}]
         if {$nearest eq "" || $reach < $best} {
             set nearest $spine
             set best $reach
         }
     }
     lassign $nearest net spine_x spine_y
-    dict incr gates [$net getName]
-    $iterm connect [clock_line clock_tap_gate_$gate_index $spine_x $spine_y $x $y $step $net clock_gate_$gate_index]
+    $iterm connect [clock_line clock_tap_gate_$gate_index $spine_x $spine_y $x $y $step $net clock_gate_$gate_index 1]
     incr gate_index
 }
 
 # Every other load goes to the nearest tap. The test-mode clock selection
-# gets a line of its own from the trunk at the pin, which the balance delays
-# so that the APB flops shift in step with the core flops. The APB tree
-# behind the selection is long, so the line starts ahead of every node.
+# gets a line of its own, which the balance delays so that the APB flops
+# shift in step with the core flops.
 set selection ""
 foreach iterm $loads {
     set inst [$iterm getInst]
@@ -242,7 +228,7 @@ if {$selection eq ""} {
     utl::error FLW 969 "The test-mode clock selection is not on the clock net."
 }
 lassign [$selection getAvgXY] found x y
-set test [clock_line clock_select $port_x $mid_y [microns $x] [microns $y] $step $trunk clock_select 1]
+set test [clock_line clock_select $channel_x(0) $mid_y [microns $x] [microns $y] $step $base(0)]
 $selection connect $test
 
 # The plan's nets are long, so they ask for twice the width and spacing. The
