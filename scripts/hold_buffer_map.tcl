@@ -147,7 +147,8 @@ foreach row $rows {
     }
 
     # The path starts at the launching register's clock pin, or at a port.
-    # The pessimism removed is what the required time lacks.
+    # The pessimism removed is what the required time lacks, with the 8 ps
+    # hold uncertainty of the functional constraints.
     set common [expr {$edge + $capture + $margin + 8.0 - $required}]
     dict lappend figures $class [list $launch $capture [expr {$capture - $launch - $common}] $common \
                                      $slack [llength $buffers]]

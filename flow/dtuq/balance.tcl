@@ -95,8 +95,10 @@ proc balance_clock {stage} {
     # The plan buffers are kept from the repairs, but take delay buffers here.
     unset_dont_touch [get_cells clock_*]
 
-    # A partition clock pin that comes early takes its delay buffers right
-    # ahead of the pin, so that the partition still sees a sharp edge.
+    # A partition clock pin that comes early takes its delay buffers ahead of
+    # its node, which then still gives the partition a sharp edge. A buffer
+    # placed beside the pin lands on the partition and is legalized far away:
+    # on one run that put two pins 100 ps late and the window 100 ps later.
     set pair_pins [get_pins -of_objects [get_cells -filter "ref_name == dtuq_pair" *] -filter "name == clk"]
     set taps {}
     foreach inst [$block getInsts] {
@@ -119,8 +121,9 @@ proc balance_clock {stage} {
     utl::info FLW 974 [format "%s: latest flops at %.1f ps, window from %.1f ps." $stage $latest $target]
 
     foreach pin $pair_pins {
+        set pair [string range [get_full_name [get_property $pin instance]] 6 end]
         while {[get_property $pin arrival_max_rise] + $internal_early < $target} {
-            pad_pin $pin $pin_pad_cell
+            pad_pin [get_pins clock_node_$pair/A] $pin_pad_cell
             estimate_parasitics {*}$::balance_parasitics
         }
     }
