@@ -7,7 +7,7 @@ the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
 Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
-16 and 19), and else the flow's final report. A commit with a ``+`` means
+16, 19 and 22), and else the flow's final report. A commit with a ``+`` means
 changes on top of it that a later commit took in or dropped.
 
 .. list-table::
@@ -234,8 +234,20 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 26,905
      -
+   * - 22
+     - dtuq
+     - 344cfea
+     - GDS, sign-off timing
+     - +4.3
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 26,297
+     -
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
 :doc:`006_pair_routed`, :doc:`007_pair_signoff`, :doc:`008_top_route`,
-:doc:`009_pair_slvt_tree`, :doc:`010_top_clock_and_repair`.
+:doc:`009_pair_slvt_tree`, :doc:`010_top_clock_and_repair`,
+:doc:`013_top_clock_structure`.
