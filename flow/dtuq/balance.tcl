@@ -33,9 +33,10 @@ proc mean_arrival {pins} {
     expr {$total / [llength $pins]}
 }
 
-# One more delay buffer ahead of a pin, beside the pin. The buffer goes in as
-# LVT and becomes SLVT, like the plan and both levels' trees, so that its delay
-# moves with theirs from corner to corner. SLVT is on the repairs' dont-use list.
+# One more delay buffer ahead of a pin, beside the pin. It becomes SLVT, like
+# the plan and both levels' trees, so that its delay moves with theirs from
+# corner to corner. SLVT is on the repairs' dont-use list, so the buffer goes
+# in as LVT and is swapped.
 proc pad_pin {pin cell} {
     set block [ord::get_db_block]
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
@@ -96,9 +97,9 @@ proc balance_clock {stage} {
     unset_dont_touch [get_cells clock_*]
 
     # A partition clock pin that comes early takes its delay buffers ahead of
-    # its node, which then still gives the partition a sharp edge. A buffer
-    # placed beside the pin lands on the partition and is legalized far away:
-    # on one run that put two pins 100 ps late and the window 100 ps later.
+    # its node, which still gives the partition a sharp edge. A buffer beside
+    # the pin stands on the partition until the legalizer moves it, and with
+    # such buffers one run had two pins 100 ps late at global route.
     set pair_pins [get_pins -of_objects [get_cells -filter "ref_name == dtuq_pair" *] -filter "name == clk"]
     set taps {}
     foreach inst [$block getInsts] {
