@@ -18,7 +18,9 @@ the first such path that passes it, and the path's start, end and the
 partition port it crosses give its interface. Launch and capture are the clock
 arrivals at both ends (for a port, its input delay, which follows the mean
 arrival at the top's flops). Skew is capture less launch less the common
-pessimism that the timer removes. It was run as::
+pessimism that the timer removes. The make target below runs it at both
+corners. The figures here came from the same script and inputs, started by
+hand one corner at a time::
 
     make -f Makefile -f scripts/hold_buffers.mk hold-buffers-dtuq \
         TOP_SIGNOFF=build/signoff/dtuq.full CHECKS_BUILD=build/topclk_checks
@@ -133,7 +135,8 @@ The gates' lines left the spine ends without a buffer of their own there.
 
 Four tries at the tree stage settled the gates. With a lead buffer at the
 spine end, the latest gate tree came at 582 ps and partition pins were delayed
-to 314 ps. A hard cap of four gates a spine sent two gates to a farther column
+to 314 ps. Without it, six gates chose the east end of the north band and the
+latest came at 569 ps. A hard cap of four gates a spine sent two gates to a farther column
 and the latest to 604 ps. A cost of 10 ps a gate on the spine's reach gave
 551.5 ps, with 21 delay buffers where run 19 had 144.
 
@@ -273,12 +276,13 @@ Run 22b and 22c: two trunks with an SLVT tree
 Commit ``d7826a4`` puts back run 19's plan and keeps the SLVT tree, the SLVT
 delay buffers and the SLVT APB tree, which take out the LVT chains that made
 the fast corner move apart. Run 22b padded early partition pins as run 19 did,
-with a buffer beside the pin. At global route two partition pins came 100 ps
-late (up to 394.8 ps), the window moved to 555.8 to 645.8 ps, the balance
-added 442 delay buffers and the hold repair 8,413, so that run was stopped. The
-likely cause is that a buffer placed beside a pin stands on the partition and
-is legalized away from it. This was not looked at in the layout, but run 22c
-(commit ``344cfea``), which pads ahead of the node instead, has no such jump.
+with a buffer beside the pin. After the tree, partition pins came up to 328 ps
+on the flow's placement estimate (208 ps in run 19), at global route the window
+moved to 555.8 to 645.8 ps, the balance added 442 delay buffers and the hold
+repair 8,413, so that run was stopped. The likely cause is that a buffer placed
+beside a pin stands on the partition and is legalized away from it. This was
+not looked at in the layout, but run 22c (commit ``344cfea``), which pads ahead
+of the node instead, has no such jump.
 
 Run 22c went to GDS, then through sign-off's timing group
 (``build/signoff/topclk.timing``) and the project's own clock check on those

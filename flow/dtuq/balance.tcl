@@ -99,7 +99,7 @@ proc balance_clock {stage} {
     # A partition clock pin that comes early takes its delay buffers ahead of
     # its node, which still gives the partition a sharp edge. A buffer beside
     # the pin stands on the partition until the legalizer moves it, and with
-    # such buffers one run had two pins 100 ps late at global route.
+    # such buffers one run had partition pins up to 120 ps late.
     set pair_pins [get_pins -of_objects [get_cells -filter "ref_name == dtuq_pair" *] -filter "name == clk"]
     set taps {}
     foreach inst [$block getInsts] {
