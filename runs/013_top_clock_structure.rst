@@ -263,10 +263,11 @@ tree. The balance matches them at the slow corner (0.4 ps of skew on the buses
 out), and at the fast corner the wire keeps its delay while the buffers speed
 up, so the north band captures 28 ps late and the south band 56 ps after the
 ports' mean. That is the mirror image of run 19's delay chains, and it costs
-more buffers, because the bands capture every bus bit. The flat map also read -7.1 ps of hold on one top-to-top path,
-which sign-off's timing by views did not see. The APB tree behind the test-mode
-selection stayed LVT and came early at the fast corner in shift mode. Making it
-SLVT too (commit ``da8be9d``) was tried once: at global route the latest gate
+more buffers, because the bands capture every bus bit. The flat map also read
+-7.1 ps of hold on one top-to-top path, which sign-off's timing by views did
+not see. The shift-mode miss starts at APB flops, whose tree behind the
+test-mode selection had stayed LVT and so most likely came early at the fast
+corner. Making it SLVT too (commit ``da8be9d``) was tried once: at global route the latest gate
 tree moved to 594 ps and the repair added 9,366 hold buffers, so that run was
 stopped there.
 
@@ -285,8 +286,8 @@ not looked at in the layout, but run 22c (commit ``344cfea``), which pads ahead
 of the node instead, has no such jump.
 
 Run 22c went to GDS, then through sign-off's timing group
-(``build/signoff/topclk.timing``) and the project's own clock check on those
-parasitics (``build/topclk_checks``). The placement is run 19's, copied into
+(``build/signoff/topclk.timing``) and the project's own clock and flat timing
+checks on those parasitics (``build/topclk_checks``). The placement is run 19's, copied into
 ``build/topclk`` (no placement file has changed since), and the flow ran from
 the tree stage on.
 
@@ -326,6 +327,12 @@ the tree stage on.
    * - Sign-off hold, FF (func / shift)
      - +8.9 ps (worst mode)
      - +3.3 / +2.4 ps
+   * - Flat setup, func, slow (own check)
+     - +4.2 ps
+     - +4.3 ps
+   * - Flat hold, func, fast (own check)
+     - +7.7 ps
+     - -6.3 ps
 
 The SLVT delay buffers are faster than the LVT ones, so the balance needs more
 of them (218 against 149) for the same delay, but they and the taps' trees now
@@ -410,12 +417,13 @@ did on run 19::
     FAIL skew 123.1 ps, over 100 ps
 
 At the fast corner the spread lies between the top's own flops. The earliest is
-a control-stage register of column 0 (``u_control0.stat_addr[1]``) on the
-channel tap, which reaches its place in the window through SLVT delay buffers;
-the latest is a router register of column 2 in the north band
+a control-stage register of column 0 (``u_control0.stat_addr[1]``), most likely
+on the channel tap near the clock entry, which reaches the window through
+delay buffers. The latest is a router register of column 2 in the north band
 (``u_router.u_col2.ret_line``), behind the spine's long wires and a word gate.
-SLVT delay buffers still gain more from slow to fast than a wire does, and the
-north band's branches now come later than in run 19. The slow-corner skew, the
+Buffers, SLVT ones too, gain more from slow to fast than a wire does, and the
+north band's branches come later than in run 19 (424.9 against 408.6 ps at the
+fast corner). The taps were not traced one by one. The slow-corner skew, the
 specification's target, grew from 78.3 to 93.1 ps.
 
 What is open
@@ -423,10 +431,11 @@ What is open
 
 Run 22c is what the branch keeps. It meets the specification's clock targets
 at the slow corner and sign-off's slack, and takes 664 fewer hold buffers than
-run 19. It leaves these open:
+run 19, but it fails the project's own flat hold check, which run 19 passed.
+It leaves these open:
 
 * Skew at the fast corner is 123.1 ps (113.8 ps in run 19), between delayed
-  taps near the root and the north band's wire-heavy branches. Run 22a showed
+  taps near the clock entry and the north band's wire-heavy branches. Run 22a showed
   the other side of the same trade: 77.8 ps at the fast corner, but 8,011 hold
   buffers and sign-off misses.
 * The tone ports (1,503 buffers) and the return ports (1,024) take the most
@@ -435,8 +444,21 @@ run 19. It leaves these open:
   at the fast corner. A budget that counts from the arrival at the capturing
   band, or taps for the port registers at the mean, would go to the root of
   both classes. The constraints were not changed here.
+* The own flat timing check fails on hold in functional mode at the fast
+  corner, where sign-off, timing the partitions by their views, passes::
+
+      PATH hold -6.3 ps: u_pair7/u_assembler.req_data[63]$_DFF_P_ -> u_arbiter.u_col3.bus_data[63]$_SDFF_PP0_,
+      data 97.1 ps of which wires 11.9 ps, launch 321.1 ps, capture 412.7 ps, skew 91.6 ps
+      FAIL negative slack in func mode at the fast corner
+
+  This is a bus out of a partition into the north band, whose flops come later
+  at the fast corner than in run 19. The repair sees the partitions through
+  their views and so cannot see it. Run 22c is therefore not ready to replace
+  run 19 until this is mended, for instance by a flat hold margin on the buses
+  out of the partitions.
 * Hold margin at sign-off fell from +8.9 to +2.4 ps (shift mode, FF).
 * Run 22a's fast-corner gain suggests a balance that aims at both corners, with
   wire in the delayed taps rather than buffers. That was not tried.
-* The whole sign-off run and the other own checks (scan, reset, IR) were not
-  run on run 22c; OWN_FLAT
+* The own flat timing check in shift mode had not finished when this was
+  written, and the whole sign-off run and the other own checks (scan, reset,
+  IR) were not run on run 22c.
