@@ -1,5 +1,5 @@
 Run 22: the top's clock structure, hold buffers and fast-corner skew
-===================================================================
+====================================================================
 
 Run 19 met the clock targets at the slow corner, but 6,195 of its 26,905 cells
 were hold buffers, and its flat skew was 113.8 ps at the fast corner. The top's
