@@ -351,8 +351,8 @@ an H-tree that reaches a node in each column, where the column's channel meets
 the channel between the rows. A node is a pair of buffers too, one driving the
 clock pin of the partition above straight up the channel and one that of the
 partition below, so that no buffer of the plan drives two long wires. Every plan buffer is a ``BUFx24``
-or ``BUFx16f`` in SLVT, since SLVT is about 15% faster than LVT at the slow
-corner. Wires on M6 and M7 cost about 0.3 ps/um
+or ``BUFx16f`` in SLVT, the only SLVT cells of the top, since SLVT is about 15%
+faster than LVT at the slow corner. Wires on M6 and M7 cost about 0.3 ps/um
 there, and each stage about 35 ps, so fewer, stronger stages serve better than
 short lines. The partition clock pins come at about 300 ps at the slow corner.
 
@@ -365,20 +365,13 @@ fifteen clock gates is moved to the middle of its 128 to 143 flops and gets a
 tap of its own, from the spine that reaches it first. The tree builder then
 builds the trees behind the clock gates, and after that the trees of the taps,
 which see the gates' trees as delay already in place. Plan buffers on the
-spines and tap lines stand at most 130 um apart. Once the trees are built,
-their buffers, and those of the APB tree behind the clock selection, are
-swapped to SLVT, as in the partition, because an LVT tree speeds up more from
-the slow to the fast corner than the partitions' SLVT trees. The window still
-widens at the fast corner, to 123 ps of skew in run 22, between delayed taps
-near the root and the north band's long spines.
+spines and tap lines stand at most 130 um apart.
 
 Because buffers can only make a branch later, the balance works as a window.
 The latest flop of the flat design, a tap or a partition flop at 270 ps behind
 its pin, sets the end of the window, and everything must come no earlier than
 90 ps before it, 10 ps inside the skew limit. Taps, partition pins and the
 test-mode selection that come early get delay buffers until they are inside.
-These are SLVT too, for the same reason. A partition pin takes them ahead of
-its node, since a buffer beside the pin would stand on the partition.
 The balance runs first on a trial global route after the tree and again on
 the real global route, since the plan's long wires come out 20 to 50 ps slower
 on their routes than estimated from the placement.
@@ -452,9 +445,8 @@ synchronizer.
 Clock gates use the kit's ICG cell, with its test enable on ``scan_en``. The
 top's layout takes the size 4 cell for its fifteen gates, each of which drives
 128 to 143 flops. Cells are LVT and RVT. SLVT is used only for the buffers of
-the clock trees (the partition's tree, and the top's plan, tree and delay
-buffers), about 1.2% of a partition's cells and 2% of the top's, against the
-cap of 32%.
+the clock trees (the partition's tree and the top's plan), about 1.2% of a
+partition's cells and 0.3% of the top's, against the cap of 32%.
 
 RTL freeze
 ----------

@@ -33,73 +33,30 @@ proc mean_arrival {pins} {
     expr {$total / [llength $pins]}
 }
 
-# One more delay buffer ahead of a pin, beside the pin. It becomes SLVT, like
-# the plan and both levels' trees, so that its delay moves with theirs from
-# corner to corner. SLVT is on the repairs' dont-use list, so the buffer goes
-# in as LVT and is swapped.
+# One more delay buffer ahead of a pin, beside the pin
 proc pad_pin {pin cell} {
-    set block [ord::get_db_block]
-    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
     lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell ${cell}_ASAP7_75t_L -load_pins $pin \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clock_pad -net_name clock_delay]
-    [$block findInst [get_full_name $buffer]] swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
     set_dont_touch $buffer
-}
-
-# The top's tree buffers become SLVT, as the partition's do, so that a bus
-# between a tap and a partition sees the same kind of buffer at both ends.
-# The APB tree behind the clock selection goes too: with it in LVT, shift
-# mode read hold at -22 ps at the fast corner from the APB flops to the
-# status fan-out.
-proc clock_tree_slvt {} {
-    set swapped 0
-    set block [ord::get_db_block]
-    set todo [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
-    set seen [dict create]
-    while {[llength $todo]} {
-        set todo [lassign $todo net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[dict exists $seen [$inst getName]]} continue
-            dict set seen [$inst getName] 1
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(BUF|ICG|AO22)} $master]} continue
-            if {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_[LR]$} $master -> size]} {
-                set kept [$inst isDoNotTouch]
-                $inst setDoNotTouch 0
-                $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
-                $inst setDoNotTouch $kept
-                incr swapped
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend todo [$output getNet]
-                }
-            }
-        }
-    }
-    return $swapped
 }
 
 # Pads the taps, the partition pins and the test-mode selection; the caller
 # has estimated the parasitics. Returns the start of the window.
 proc balance_clock {stage} {
     set block [ord::get_db_block]
-    set pad_cell BUFx2
-    set pin_pad_cell BUFx12
+    set pad_cell BUFx2_ASAP7_75t_L
+    set pin_pad_cell BUFx12_ASAP7_75t_L
     lassign $::env(PAIR_CLOCK_LATENCY) internal_early internal_late
     set spread $::env(CLOCK_SPREAD)
 
     # The plan buffers are kept from the repairs, but take delay buffers here.
     unset_dont_touch [get_cells clock_*]
 
-    # A partition clock pin that comes early takes its delay buffers ahead of
-    # its node, which still gives the partition a sharp edge. A buffer beside
-    # the pin stands on the partition until the legalizer moves it, and with
-    # such buffers one run had partition pins up to 120 ps late.
+    # A partition clock pin that comes early takes its delay buffers right
+    # ahead of the pin, so that the partition still sees a sharp edge.
     set pair_pins [get_pins -of_objects [get_cells -filter "ref_name == dtuq_pair" *] -filter "name == clk"]
     set taps {}
     foreach inst [$block getInsts] {
@@ -122,9 +79,8 @@ proc balance_clock {stage} {
     utl::info FLW 974 [format "%s: latest flops at %.1f ps, window from %.1f ps." $stage $latest $target]
 
     foreach pin $pair_pins {
-        set pair [string range [get_full_name [get_property $pin instance]] 6 end]
         while {[get_property $pin arrival_max_rise] + $internal_early < $target} {
-            pad_pin [get_pins clock_node_$pair/A] $pin_pad_cell
+            pad_pin $pin $pin_pad_cell
             estimate_parasitics {*}$::balance_parasitics
         }
     }

@@ -3,10 +3,6 @@
 
 source [file join [file dirname [info script]] balance.tcl]
 
-set swapped [clock_tree_slvt]
-utl::info FLW 978 "$swapped buffers of the top's tree swapped to SLVT."
-estimate_parasitics -placement
-
 # The plan's long wires come out slower on their routes than estimated from
 # the placement, so the taps are balanced on a first global route.
 global_route -allow_congestion
