@@ -51,6 +51,11 @@ model:
 # read it, so parallel runs must wait for the DEF.
 $(dtuq_pair_BUILD)/3_6_place_repair_timing.odb: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def ;
 
+# The final stage writes the database, DEF, netlist and parasitics with the
+# GDS, and the changed state starts from them.
+$(foreach file,odb def v sdc spef,$(dtuq_pair_BUILD)/6_final.$(file)): $(dtuq_pair_BUILD)/6_final.gds ;
+$(foreach file,odb def v sdc spef,$(dtuq_BUILD)/6_final.$(file)): $(dtuq_BUILD)/6_final.gds ;
+
 # Sign-off of every level from a clean checkout, in both states: the frozen
 # design and the design with the late change. Each level goes to GDS, then the
 # sign-off command runs on it, then the project's own checks, which read the
@@ -63,7 +68,8 @@ TOP_ECO_SIGNOFF  ?= build/signoff/dtuq_eco.full
 # the own checks of the changed state, on its layouts and sign-off runs
 ECO_STATE = dtuq_pair_BUILD=$(ECO_LAYOUT) dtuq_BUILD=$(ECO_TOP) DTUQ_PAIR_VIEWS=$(ECO_LAYOUT)/abstract \
             PAIR_SIGNOFF=$(PAIR_ECO_SIGNOFF) TOP_SIGNOFF=$(TOP_ECO_SIGNOFF) CHECKS_BUILD=build/checks/eco \
-            dtuq_pair_DESIGN=$(ECO_TREE)/designs/dtuq_pair.json dtuq_DESIGN=$(ECO_TREE)/designs/dtuq.json
+            dtuq_pair_DESIGN=$(ECO_TREE)/designs/dtuq_pair.json dtuq_DESIGN=$(ECO_TREE)/designs/dtuq.json \
+            ECO_FROM=$(dtuq_pair_BUILD) ECO_TOP_FROM=$(dtuq_BUILD)
 
 .PHONY: signoff signoff-frozen signoff-eco signoff-dtuq_pair signoff-dtuq signoff-dtuq_pair_eco signoff-dtuq_eco \
         own-after-dtuq_pair own-after-dtuq own-checks-dtuq_pair_eco own-checks-dtuq_eco handoff handoff-frozen handoff-eco handoff-state

@@ -68,13 +68,13 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_1_fill.odb
 
 # Views of the changed partition for the top, made as for the frozen one
 dtuq_pair_eco-abstract: $(ECO_LAYOUT)/6_final.gds
-	$(MAKE) --no-print-directory dtuq_pair-abstract dtuq_pair_BUILD=$(ECO_LAYOUT)
+	$(MAKE) --no-print-directory dtuq_pair-abstract dtuq_pair_BUILD=$(ECO_LAYOUT) ECO_FROM=$(ECO_FROM)
 
 # The own scan check on the changed partition: every chain shifts, and the
 # chains stay within 10% of each other.
 .PHONY: dtuq_pair_eco-scan
 dtuq_pair_eco-scan: $(ECO_LAYOUT)/6_final.gds
-	$(MAKE) --no-print-directory own-scan-dtuq_pair dtuq_pair_BUILD=$(ECO_LAYOUT) CHECKS_BUILD=$(ECO_BUILD)/checks
+	$(MAKE) --no-print-directory own-scan-dtuq_pair dtuq_pair_BUILD=$(ECO_LAYOUT) ECO_FROM=$(ECO_FROM) CHECKS_BUILD=$(ECO_BUILD)/checks
 
 # picture of the kept region after the ECO
 doc/images/dtuq_pair_eco.png: $(ECO_LAYOUT)/6_final.gds eco/eco_image.tcl
