@@ -106,15 +106,22 @@ own-scan-dtuq:
 # The top is timed flat with the partitions, from the subsystem clock pin.
 routed_spef = {} $(TOP_SIGNOFF)/parasitics/$(1).spef $(foreach pair,0 1 2 3 4 5 6 7,u_pair$(pair) $(PAIR_SIGNOFF)/parasitics/$(1).spef)
 
+# port groups of the subsystem, for the clock arrival at their registers
+TOP_INTERFACES = tones_in {tone_valid* tone_line* tone_last* tone_data*} tones_out {tone_ready*} \
+                 request_out {rs_req_valid rs_req_sop rs_req_eop rs_req_line* rs_req_data*} request_in {rs_req_credit} \
+                 return_in {rs_ret_valid rs_ret_sop rs_ret_eop rs_ret_line* rs_ret_seq* rs_ret_pass rs_ret_data*} \
+                 return_out {rs_ret_credit*} output {dtu_out_*} olr_in {olr_valid olr_line* olr_addr* olr_data*} \
+                 olr_out {olr_ready}
+
 # $(call flat_clock_targets,LOG,PARTITION_NETLIST,CORNER): one corner of the flat top
 define flat_clock_targets
 	env TARGET_LIBS="$(call check_libs,$3)" TARGET_NETLISTS="$2 $(dtuq_BUILD)/6_final.v" TARGET_TOP=dtuq \
 	    TARGET_SPEF="$(call routed_spef,$(corner_spef_$3))" TARGET_SDC=flow/dtuq/func.sdc \
 	    TARGET_CLOCK=clk TARGET_CORNER=$3 TARGET_PARTITION_PIN=clk \
 	    MAX_INSERTION_PS=$(MAX_INSERTION_TOP_PS) MAX_PARTITION_INSERTION_PS=$(MAX_INSERTION_PAIR_PS) \
-	    MAX_SKEW_PS=$(MAX_SKEW_PS) MAX_SLVT_PCT=$(MAX_SLVT_PCT) \
+	    MAX_SKEW_PS=$(MAX_SKEW_PS) MAX_SLVT_PCT=$(MAX_SLVT_PCT) TARGET_INTERFACES="$(TOP_INTERFACES)" \
 	    sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_targets.tcl > $1 2>&1; \
-	    status=$$?; grep -E '^(FIGURE|FAIL|PASS|note|latest|earliest|own|partition)' $1; exit $$status
+	    status=$$?; grep -E '^(FIGURE|FAIL|PASS|note|latest|earliest|own|partition|interface)' $1; exit $$status
 endef
 
 own-clock-dtuq:

@@ -203,6 +203,37 @@ puts "FIGURE cells $cells"
 puts "FIGURE slvt_cells $slvt"
 puts "FIGURE slvt_pct [format %.2f $share]"
 
+# Clock arrival at the registers behind each port group, for chip integration.
+# TARGET_INTERFACES holds pairs of a name and a port pattern, inputs and
+# outputs apart.
+if {[info exists ::env(TARGET_INTERFACES)]} {
+    foreach {name pattern} $::env(TARGET_INTERFACES) {
+        set ports [get_ports $pattern]
+        set inputs [get_ports $pattern -filter "direction == input"]
+        if {[llength $inputs]} {
+            set ends [find_timing_paths -from $ports -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        } else {
+            set ends [find_timing_paths -to $ports -group_path_count 100000 -endpoint_path_count 1]
+        }
+        set times {}
+        foreach end $ends {
+            set pin [expr {[llength $inputs] ? [get_property $end endpoint] : [get_property $end startpoint]}]
+            set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+            if {![llength $clock_pin]} continue
+            set found [rising_arrivals $clock_pin]
+            if {[dict exists $found $::env(TARGET_CLOCK)]} {
+                lappend times [dict get $found $::env(TARGET_CLOCK)]
+            }
+        }
+        if {![llength $times]} {
+            fail "no registers behind the ports $pattern"
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts [format "interface %s %s: %d registers, clock at %.1f / %.1f / %.1f ps (earliest / mean / latest)" \
+            $name $corner [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+    }
+}
+
 # limits
 set failed 0
 if {$latest > $::env(MAX_INSERTION_PS)} {
