@@ -201,3 +201,13 @@ own-frozen-dtuq_eco:
 	sed -f tests/cases/frozen_top_moved_cell.sed $(ECO_TOP)/6_final.def > $(CHECKS_BUILD)/eco/bad/moved.def
 	! cmp -s $(ECO_TOP_FROM)/6_final.def $(CHECKS_BUILD)/eco/bad/moved.def
 	@echo "PASS the top's layout and netlist are those of the frozen top; a moved cell is rejected"
+
+# Cells of each routed level by origin, for the size derivation in the specification
+.PHONY: cell-classes
+cell-classes:
+	@mkdir -p $(CHECKS_BUILD)/dtuq_pair $(CHECKS_BUILD)/dtuq
+	env CLASS_LEFS="$(check_lefs)" CLASS_DEF=$(dtuq_pair_BUILD)/6_final.def CLASS_SYNTH=$(dtuq_pair_BUILD)/1_2_yosys.v \
+	    openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/cell_classes.tcl > $(CHECKS_BUILD)/dtuq_pair/cell_classes.txt 2>&1
+	env CLASS_LEFS="$(check_lefs) $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef" CLASS_DEF=$(dtuq_BUILD)/6_final.def CLASS_SYNTH=$(dtuq_BUILD)/1_2_yosys.v \
+	    openroad -exit -no_init -threads $(CHECKS_THREADS) scripts/cell_classes.tcl > $(CHECKS_BUILD)/dtuq/cell_classes.txt 2>&1
+	grep -h -E '^(CLASS|FAIL)' $(CHECKS_BUILD)/dtuq_pair/cell_classes.txt $(CHECKS_BUILD)/dtuq/cell_classes.txt
