@@ -37,7 +37,6 @@ dtuq-place: $(dtuq_BUILD)/3_6_place_repair_timing.def
 $(dtuq_BUILD)/3_6_place_repair_timing.def: $(dtuq_BUILD)/stamps/layout $(dtuq_BUILD)/1_synth.odb
 	$(call lay_out,dtuq,$(dtuq_BUILD)/3_6_place_repair_timing.odb)
 	$(call export_layout,dtuq,3_6_place_repair_timing)
-	$(call repaired_placement,dtuq)
 
 # clock plan and tree, then setup and hold repair against the built tree
 dtuq-cts: $(dtuq_BUILD)/4_cts.def

@@ -38,7 +38,6 @@ dtuq_pair-place: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def
 $(dtuq_pair_BUILD)/3_6_place_repair_timing.def: $(dtuq_pair_BUILD)/stamps/layout $(dtuq_pair_BUILD)/1_synth.odb
 	$(call lay_out,dtuq_pair,$(dtuq_pair_BUILD)/3_6_place_repair_timing.odb)
 	$(call export_layout,dtuq_pair,3_6_place_repair_timing)
-	$(call repaired_placement,dtuq_pair)
 
 # clock tree, then setup and hold repair against the built tree
 dtuq_pair-cts: $(dtuq_pair_BUILD)/4_cts.def
