@@ -64,13 +64,6 @@ define lay_out
 	$(call orfs,$1) $(abspath $2)
 endef
 
-# The stock clock-tree stage starts from 3_place.odb, a copy of the placement
-# before its timing repair, and the repair would be lost. The repaired
-# placement takes its place.
-define repaired_placement
-	cp $($1_BUILD)/3_6_place_repair_timing.odb $($1_BUILD)/3_place.odb
-endef
-
 # Stage $2 of design $1 (a result name such as 3_6_place_repair_timing) as
 # DEF and as a netlist, which other tools read in place of the database.
 define export_layout
