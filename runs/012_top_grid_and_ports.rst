@@ -107,6 +107,57 @@ hold repair's option that pads only failing ends, so two failing ends took
 2,848 hold buffers and the run stopped converging. It was stopped in round 3.
 The routing step must be run again through ``make dtuq-final``.
 
+Run 21b: to GDS and through sign-off's timing, electrical and IR checks
+-----------------------------------------------------------------------
+
+Run 21b (``build/topint``, at ``d100c44``) took the same scripts to GDS
+through ``make dtuq-final``, on the views of partition run 20. Sign-off's
+timing, electrical and IR groups on it (``build/signoff/topint.check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19
+     - Run 21b
+   * - Slew and capacitance misses
+     - 1 pin (``output613/A``, 407 ps)
+     - none
+   * - IR drop VDD / VSS
+     - 1.26% / 1.21% (straps as built, typed points)
+     - 0.89% / 0.92% (centred straps, generated points)
+   * - Setup, SS
+     - +4.2 ps
+     - -2.0 ps (``pair_rst_n[7]`` to ``u_pair7/rst_n``)
+   * - Hold, FF
+     - +8.9 ps
+     - +2.5 ps
+   * - Port-register skew, SS / TT / FF
+     - 20.1 / 33.6 / 46.1 ps
+     - 77.6 / 84.0 / 89.4 ps
+   * - Hold buffers
+     - 6,195
+     - 7,046
+
+The port buffers fixed the slew miss and the generated feed points on the
+centred straps read well inside the 2% share. The clock of the port registers
+moved, though::
+
+    fail port_skew/func/SS/clk: 0.077608 ns (at most 0.05), u_arbiter.u_col3.bus_data[46]$_SDFF_PP0_/CLK at 0.5777, mean 0.5001; 161 of 1111 port registers over
+
+The clock balance put two ``BUFx2`` delay buffers (``clock_pad76365`` and
+``clock_pad74172``) in front of the tap of column 3's request data gate,
+which run 19 left without one. That tap's registers drive ``rs_req_data``
+through the combine, and came 78 to 89 ps after the mean of the port
+registers. The balance only keeps every tap inside its 90 ps window and does
+not see the 50 ps bound on port registers, and one ``BUFx2`` is about 35 ps
+at the slow corner, so a tap that crosses the window's start by a little gets
+pushed far past the port registers' mean. The hook changes the placement
+along the edges, which is the likely reason that this tap came early this
+time; the layout was not looked at. A balance that also aims port-register taps at
+their mean is the fix, and it was not made in this session. The hook was
+taken out again, so the top keeps run 19's slew miss at ``apb_prdata[23]``.
+
 Open
 ----
 

@@ -256,6 +256,17 @@ changes on top of it that a later commit took in or dropped.
      -
      -
      -
+   * - 21b
+     - dtuq
+     - d100c44
+     - GDS, sign-off timing
+     - -2.0
+     - -2
+     - +2.5
+     - 0
+     - 0
+     - 27,842
+     -
    * - 22
      - dtuq
      - 344cfea
