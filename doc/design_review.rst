@@ -225,9 +225,9 @@ DTUs at 32 pages (W = 32). Cycles below are those of the partition's ports.
        decided after it is late. With the line's buffer empty, the copy's
        first word must be on ``ret_*`` two cycles before ``out_grant`` to be
        dropped in the window.
-     - To be covered by bench ``late``: a copy of the head swept from 4
-       cycles before to 3 cycles after ``out_grant``, counts checked at
-       each offset
+     - Bench ``late`` (late change): a copy of the head sent 0 to 5 cycles
+       after the head's last word, ``DTUS_DUPLICATE`` + 1 at every offset and
+       ``DTUS_LATE`` + 1 from the first late offset on
    * - L2
      - ``TIMEOUT`` is 20, head 11 is empty and 12 is held. A duplicate of 12
        is followed back to back by a copy of 11. In the expiry cycle the
@@ -242,8 +242,9 @@ DTUs at 32 pages (W = 32). Cycles below are those of the partition's ports.
        next word the line takes, which still keeps every skip apart from
        every decision. Reordering and the Late copies row are reworded to
        say so.
-     - To be covered by bench ``late``: the copy right behind a dropped
-       duplicate, swept across the expiry, counted as lost and late
+     - Bench ``late`` (late change): a copy of a number skipped by the
+       timeout counts as lost, then as duplicate and late. The copy right
+       behind a dropped duplicate, swept across the expiry, is not run
    * - L3
      - After a core reset the line stores DTU 10 and then takes a copy of 9,
        which is behind. The first read of ``DTUS_LATE`` after the reset
@@ -251,8 +252,9 @@ DTUs at 32 pages (W = 32). Cycles below are those of the partition's ports.
      - minor
      - The sentence is reworded: after the reset the counter reads 0 until
        the first late copy is counted.
-     - To be covered by bench ``late``: a read right after the reset returns
-       0, and a read after the late copy returns 1
+     - Bench ``late_status`` (late change): resets 0 to 8 cycles after a late
+       copy, the first read after each returns 0 and counting starts again
+       from 0
    * - L4
      - The Late change section counts about 100 gates. A trial synthesis of
        the added logic alone at the slow corner (both event registers and
@@ -268,5 +270,5 @@ DTUs at 32 pages (W = 32). Cycles below are those of the partition's ports.
        the region to under a quarter once its fill and decap cells are
        removed. The 16 gates that merge the count into the read data are
        placed beside the answer register, outside the region.
-     - ECO layout run (planned): cells and area added inside and outside the
-       kept region
+     - ECO run (``runs/014_pair_eco``): 181 cells added, the read-path gates
+       beside the answer registers and the rest in the kept region
