@@ -10,7 +10,7 @@ include eco/eco.mk
 
 SIGNOFF_THREADS ?= 8
 
-.PHONY: help ci lock function function-dtuq_pair function-dtuq early early-dtuq_pair early-dtuq model
+.PHONY: help ci lock function function-dtuq_pair function-dtuq function-eco early early-dtuq_pair early-dtuq model
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -21,10 +21,10 @@ help:
 	@echo "make eco-tree     the RTL and bench with the late change, in build/eco/tree"
 	@echo "make dtuq_pair_eco-final, dtuq_pair_eco-abstract, dtuq_eco-final   the late change on the routed layouts"
 
-# every landing: sources against the limits, the bench and its mutants, the
-# partition's placement and its equivalence, the constraints of both levels,
-# and the top's feed points against its grid file
-ci: lock function dtuq_pair-place dtuq_pair-check dtuq_pair-equiv early dtuq-feed-points-check
+# every landing: sources against the limits, the bench and its mutants in
+# both states, the partition's placement and its equivalence, the constraints
+# of both levels, and the top's feed points against its grid file
+ci: lock function function-eco dtuq_pair-place dtuq_pair-check dtuq_pair-equiv early dtuq-feed-points-check
 
 lock:
 	signoff lock
@@ -36,6 +36,11 @@ function-dtuq_pair:
 
 function-dtuq:
 	signoff run signoff/dtuq.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/dtuq.function
+
+# the patched tree of the late change, through the partition's configuration
+function-eco: eco-tree
+	signoff run signoff/dtuq_pair_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
+	    --out build/signoff/dtuq_pair_eco.function
 
 early: early-dtuq_pair early-dtuq
 
