@@ -9,8 +9,11 @@ LAYPNR       ?= /usr/local/bin/laypnr
 PYTHON       ?= python3
 
 # The stock Makefile for design $1, with laypnr for OpenROAD. Its own synthesis
-# never runs: -o keeps the netlist and constraints that gatesyn wrote.
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# never runs: -o keeps the netlist and constraints that gatesyn wrote. It runs
+# one step at a time (-j1), since its stages are not safe to run in parallel
+# under a parallel make of the project (2_floorplan.sdc was wanted before
+# 2_1_floorplan.sdc existed).
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $($1_CONFIG)) \
 	RESULTS_DIR=$(abspath $($1_BUILD)) \
 	LOG_DIR=$(abspath $($1_BUILD))/logs \
