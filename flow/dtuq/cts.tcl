@@ -227,6 +227,28 @@ foreach iterm $loads {
 if {$selection eq ""} {
     utl::error FLW 969 "The test-mode clock selection is not on the clock net."
 }
+
+# A tap that is nearest to no load is taken out with the line that feeds it,
+# back to the buffer where the line leaves a shared net.
+set used {}
+foreach tap $taps {
+    set net [lindex $tap 0]
+    if {[llength [$net getITerms]] > 1} {
+        lappend used $tap
+        continue
+    }
+    utl::info FLW 968 "[$net getName] clocks nothing and is taken out with its line."
+    while {[llength [$net getITerms]] == 1} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {![string match clock_* [$inst getName]]} break
+        set input [[$inst findITerm A] getNet]
+        set ::clock_plan_cells [lsearch -all -inline -not -exact $::clock_plan_cells [$inst getName]]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+set taps $used
 lassign [$selection getAvgXY] found x y
 set test [clock_line clock_select $channel_x(0) $mid_y [microns $x] [microns $y] $step $base(0)]
 $selection connect $test
