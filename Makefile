@@ -76,41 +76,53 @@ ECO_STATE = dtuq_pair_BUILD=$(ECO_LAYOUT) dtuq_BUILD=$(ECO_TOP) DTUQ_PAIR_VIEWS=
             dtuq_pair_DESIGN=$(ECO_TREE)/designs/dtuq_pair.json dtuq_DESIGN=$(ECO_TREE)/designs/dtuq.json \
             ECO_FROM=$(dtuq_pair_BUILD) ECO_TOP_FROM=$(dtuq_BUILD)
 
-.PHONY: signoff signoff-frozen signoff-eco signoff-dtuq_pair signoff-dtuq signoff-dtuq_pair_eco signoff-dtuq_eco \
-        own-after-dtuq_pair own-after-dtuq own-checks-dtuq_pair_eco own-checks-dtuq_eco handoff handoff-frozen handoff-eco handoff-state
+.PHONY: signoff signoff-frozen signoff-eco handoff handoff-frozen handoff-eco handoff-state
 
-signoff: signoff-frozen signoff-eco
+# $(call judged,COMMAND,STATUS_FILE): runs a sign-off step and keeps its exit
+# status, so that one level's miss does not stop the others' runs and checks.
+# make signoff then fails if any step failed.
+define judged
+	@mkdir -p $(dir $2)
+	{ $1; }; echo $$? > $2
+endef
 
-signoff-frozen: own-after-dtuq_pair own-after-dtuq
+SIGNOFF_FROZEN = $(PAIR_SIGNOFF).status $(TOP_SIGNOFF).status build/checks/dtuq_pair.status build/checks/dtuq.status
+SIGNOFF_ECO    = $(PAIR_ECO_SIGNOFF).status $(TOP_ECO_SIGNOFF).status build/checks/eco/dtuq_pair.status \
+                 build/checks/eco/dtuq.status
 
-signoff-eco: signoff-dtuq_pair_eco own-checks-dtuq_pair_eco signoff-dtuq_eco own-checks-dtuq_eco
+signoff: $(SIGNOFF_FROZEN) $(SIGNOFF_ECO)
+	@failed=0; for file in $^; do echo "$$file: exit $$(cat $$file)"; [ "$$(cat $$file)" = 0 ] || failed=1; done; \
+	exit $$failed
 
-signoff-dtuq_pair: dtuq_pair-final
-	signoff run signoff/dtuq_pair.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(PAIR_SIGNOFF)
+signoff-frozen: $(SIGNOFF_FROZEN)
 
-signoff-dtuq: dtuq-final signoff-dtuq_pair
-	signoff run signoff/dtuq.toml -D pair_views=$(DTUQ_PAIR_VIEWS) $(SIGNOFF_ARGS) \
-	    -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF)
+signoff-eco: $(SIGNOFF_ECO)
 
-signoff-dtuq_pair_eco: dtuq_pair_eco-final eco-tree
-	signoff run signoff/dtuq_pair_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(PAIR_ECO_SIGNOFF)
+$(PAIR_SIGNOFF).status: $(dtuq_pair_BUILD)/6_final.gds
+	$(call judged,signoff run signoff/dtuq_pair.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(PAIR_SIGNOFF),$@)
 
-signoff-dtuq_eco: dtuq_eco-final dtuq_pair_eco-abstract eco-tree signoff-dtuq_pair_eco
-	signoff run signoff/dtuq_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(TOP_ECO_SIGNOFF)
+$(TOP_SIGNOFF).status: $(dtuq_BUILD)/6_final.gds
+	$(call judged,signoff run signoff/dtuq.toml -D pair_views=$(DTUQ_PAIR_VIEWS) $(SIGNOFF_ARGS) \
+	    -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF),$@)
 
-# The own checks read the sign-off runs, so they wait for them.
-own-after-dtuq_pair: signoff-dtuq_pair
-	$(MAKE) --no-print-directory own-checks-dtuq_pair
+$(PAIR_ECO_SIGNOFF).status: $(ECO_LAYOUT)/6_final.gds | eco-tree
+	$(call judged,signoff run signoff/dtuq_pair_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(PAIR_ECO_SIGNOFF),$@)
 
-own-after-dtuq: signoff-dtuq
-	$(MAKE) --no-print-directory own-checks-dtuq
+$(TOP_ECO_SIGNOFF).status: $(ECO_TOP)/6_final.gds | eco-tree dtuq_pair_eco-abstract
+	$(call judged,signoff run signoff/dtuq_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(TOP_ECO_SIGNOFF),$@)
 
-own-checks-dtuq_pair_eco: signoff-dtuq_pair_eco
-	$(MAKE) --no-print-directory own-checks-dtuq_pair $(ECO_STATE)
+# The own checks read the sign-off runs' parasitics and reports.
+build/checks/dtuq_pair.status: $(PAIR_SIGNOFF).status
+	$(call judged,$(MAKE) --no-print-directory -k own-checks-dtuq_pair,$@)
 
-own-checks-dtuq_eco: signoff-dtuq_eco
-	$(MAKE) --no-print-directory own-checks-dtuq $(ECO_STATE)
-	$(MAKE) --no-print-directory own-frozen-dtuq_eco
+build/checks/dtuq.status: $(TOP_SIGNOFF).status $(PAIR_SIGNOFF).status
+	$(call judged,$(MAKE) --no-print-directory -k own-checks-dtuq,$@)
+
+build/checks/eco/dtuq_pair.status: $(PAIR_ECO_SIGNOFF).status
+	$(call judged,$(MAKE) --no-print-directory -k own-checks-dtuq_pair $(ECO_STATE),$@)
+
+build/checks/eco/dtuq.status: $(TOP_ECO_SIGNOFF).status $(PAIR_ECO_SIGNOFF).status
+	$(call judged,$(MAKE) --no-print-directory -k own-checks-dtuq own-frozen-dtuq_eco $(ECO_STATE),$@)
 
 # Hand-off views for chip integration, for each state: layout, abstract,
 # timing views by corner, netlist, sign-off parasitics by corner and the
