@@ -549,8 +549,9 @@ foreach flop $new_flops {
 # repair of the new logic
 # The frozen cells are untouchable here, and the counters' ripple carry is
 # only sized and swapped to faster cells, so setup gains no buffers. Hold is
-# padded to 12 ps, which lifts the short scan links of the new flops and
-# leaves the frozen ends, the lowest of which is 13 ps, as they were.
+# padded only where it misses the routed margin that closed the frozen
+# partition, which lifts the short scan links of the new flops. A fixed
+# 12 ps margin padded 138 frozen ends of a partition closed at 7 ps.
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
@@ -558,7 +559,8 @@ foreach inst [$block getInsts] {
     }
 }
 repair_timing -setup -sequence "sizeup,swap,vt_swap"
-repair_timing -hold -hold_margin 12
+set hold_options [expr {[info exists ::env(ROUTED_HOLD_ARGS)] ? $::env(ROUTED_HOLD_ARGS) : {}}]
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$hold_options
 set added {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
