@@ -91,7 +91,12 @@ own-bad-dtuq_pair:
 	    FLAT_SPEF="{} $(PAIR_SIGNOFF)/parasitics/SS.spef" FLAT_SDC=tests/cases/flat_timing_setup_uncertainty.sdc \
 	    FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP_TREE=1 FLAT_TOP_ESTIMATED=0 \
 	    sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/bad/flat_timing.txt 2>&1
-	@echo "bad inputs rejected:" && grep -h '^FAIL' $(CHECKS_BUILD)/bad/*.txt
+	@echo "bad inputs rejected, each for its own reason:"
+	grep '^FAIL chain .* wrong bits' $(CHECKS_BUILD)/bad/scan_shift.txt
+	grep '^FAIL .* unknown at ' $(CHECKS_BUILD)/bad/x_after_reset.txt
+	grep '^FAIL SLVT share' $(CHECKS_BUILD)/bad/clock_targets.txt
+	grep '^FAIL dtuq_pair: IR drop .* over its share' $(CHECKS_BUILD)/bad/ir_drop_share.txt
+	grep '^FAIL negative slack' $(CHECKS_BUILD)/bad/flat_timing.txt
 
 # top
 own-reset-dtuq:

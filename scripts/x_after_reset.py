@@ -35,17 +35,23 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     if args.patch:
+        # A patch names the paths of a source tree, whose root holds the
+        # design file's folder: the checkout, or a patched copy of it.
+        tree = os.path.dirname(os.path.dirname(os.path.join(ROOT, args.design)))
         copy = os.path.join(args.out, "sources")
         shutil.rmtree(copy, ignore_errors=True)
+        copied = []
         for path in sources:
-            target = os.path.join(copy, os.path.relpath(path, ROOT))
+            base = tree if os.path.commonpath([tree, path]) == tree else ROOT
+            target = os.path.join(copy, os.path.relpath(path, base))
             os.makedirs(os.path.dirname(target), exist_ok=True)
             shutil.copy(path, target)
+            copied.append(target)
         status = subprocess.run(["patch", "-s", "-p1", "-d", copy, "-i", os.path.abspath(args.patch)]).returncode
         if status != 0:
             print(f"FAIL {args.patch} does not apply")
             return 1
-        sources = [os.path.join(copy, os.path.relpath(path, ROOT)) for path in sources]
+        sources = copied
 
     # The top's clock mux is built from kit cells.
     sources = kit_models(args.cells, args.out)[:1] + sources
