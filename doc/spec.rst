@@ -294,6 +294,51 @@ cells under the plan without taps, with no function left out. At 32 pages a
 1,020-byte DTU takes 8 pages of 8 rows, so W stays 4, while 256-byte DTUs get
 a window of 16 and DTUs of up to 128 bytes a window of 32.
 
+The top was planned at 14,000 cells, which counted its logic only. Its
+synthesized netlist has 12,913 cells, close to that, but the layout adds
+about as many again for wires and timing, none of which the first cut
+counted. The routed top of run 24 (``make cell-classes``) has these cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Origin
+     - Top
+     - Partition
+   * - Synthesis (the netlist's own cells, resized)
+     - 12,913
+     - 16,469
+   * - Port buffers
+     - 990
+     - 614
+   * - Strong buffers for wires that cross a partition row
+     - 2,365
+     - 0
+   * - Repeaters from slew and load repair
+     - 3,787
+     - 1,237
+   * - Hold buffers
+     - 5,361
+     - 3,306
+   * - Clock plan, tree and delay buffers, lockup latches
+     - 464
+     - 275
+   * - Total, without taps and fill
+     - 25,880
+     - 21,901
+
+The bus wires explain the top's share. Each partition's three 128-bit buses
+run up to 450 um to the north band and its tones come from the south band, so
+2,365 wires that cross a row of partitions get a strong buffer at their
+driver, and the long ones repeaters as well. Hold buffers are
+the largest single group: every bus bit between the top and a partition
+crosses from one branch of the clock to another, and the input ports are
+constrained from the mean clock arrival with no hold margin outside (see
+``runs/013_top_clock_structure``). The planned size of the top is therefore
+about 26,000 cells as placed, and the subsystem about 201,000 (eight
+partitions of 21,900 and the top), against the 206,000 of the requirements.
+
 Floorplan
 ---------
 
