@@ -57,9 +57,15 @@ model:
 $(dtuq_pair_BUILD)/3_6_place_repair_timing.odb: $(dtuq_pair_BUILD)/3_6_place_repair_timing.def ;
 
 # The final stage writes the database, DEF, netlist and parasitics with the
-# GDS, and the changed state starts from them.
+# GDS, and the changed state starts from them. A make of the changed state's
+# views or checks names the changed folders as the levels' build folders,
+# whose final files come from the ECO and must not lead back to the flow.
+ifneq ($(dtuq_pair_BUILD),$(ECO_LAYOUT))
 $(foreach file,odb def v sdc spef,$(dtuq_pair_BUILD)/6_final.$(file)): $(dtuq_pair_BUILD)/6_final.gds ;
+endif
+ifneq ($(dtuq_BUILD),$(ECO_TOP))
 $(foreach file,odb def v sdc spef,$(dtuq_BUILD)/6_final.$(file)): $(dtuq_BUILD)/6_final.gds ;
+endif
 
 # Sign-off of every level from a clean checkout, in both states: the frozen
 # design and the design with the late change. Each level goes to GDS, then the
