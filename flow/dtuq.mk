@@ -99,9 +99,11 @@ DTUQ_GRID = flow/dtuq/supply_grid.txt
 
 dtuq-feed-points:
 	$(PYTHON) scripts/feed_points.py --grid $(DTUQ_GRID) --config signoff/dtuq.toml --write
+	$(PYTHON) scripts/feed_points.py --grid $(DTUQ_GRID) --config signoff/dtuq_eco.toml --write
 
 dtuq-feed-points-check:
 	$(PYTHON) scripts/feed_points.py --grid $(DTUQ_GRID) --config signoff/dtuq.toml
+	$(PYTHON) scripts/feed_points.py --grid $(DTUQ_GRID) --config signoff/dtuq_eco.toml
 	@mkdir -p $(CHECKS_BUILD)/bad
 	sed -f tests/cases/feed_points_hand_edit.sed signoff/dtuq.toml > $(CHECKS_BUILD)/bad/feed_points.toml
 	! $(PYTHON) scripts/feed_points.py --grid $(DTUQ_GRID) --config $(CHECKS_BUILD)/bad/feed_points.toml \
