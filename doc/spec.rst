@@ -474,7 +474,9 @@ strap would still fit under the pad if the drop ever needs it.
      - 12.5 um
      - 1.26% / 1.21%
 
-The centred straps of run 21 have not yet been through the IR check.
+With the centred straps and the generated feed points the top read 0.89%
+(VDD) and 0.92% (VSS) in run 21b and 0.95% and 0.96% in run 24's whole
+sign-off run.
 
 Scan uses eight chains in each partition and four at the top, stitched by
 location after the first global placement, each level balanced within 10%. In

@@ -1,4 +1,4 @@
-Run 14: the late change as an ECO on the routed partition
+Run 23: the late change as an ECO on the routed partition
 =========================================================
 
 The late change adds ``DTUS_LATE`` at status word 15 of each line (see the
@@ -145,7 +145,7 @@ Slack is sign-off's, from ``build/signoff/dtuq_pair.full`` (run 11) and
 
    * - Partition
      - Frozen (run 11)
-     - After the ECO (run 14)
+     - After the ECO (run 23)
    * - Cells, without taps
      - 23,481
      - 23,662
@@ -222,3 +222,13 @@ Not run on the changed partition: the bench, coverage and mutants (run apart
 from this record with the bench patch), lock, rebuilt, levels, faults and
 record, and a whole run in one piece, so the partition is not signed off in
 its changed state.
+
+On run 24's partition
+---------------------
+
+Run 24's partition is closed at a routed hold margin of 7 ps (run 20), and
+the script's fixed 12 ps hold margin padded 138 of its frozen ends, so the
+change added 315 cells against its goal of 200. The script now repairs only
+the ends that miss the routed margin, and on the same partition it added one
+hold buffer: 178 cells in all, none moved, 250 nets routed again, and
+sign-off passes in full (run 25, ``runs/015_release``).

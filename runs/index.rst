@@ -7,7 +7,7 @@ the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
 Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
-16, 19, 20 and 22), and else the flow's final report. A commit with a ``+`` means
+16, 19, 20, 22, 24 and 25), and else the flow's final report. A commit with a ``+`` means
 changes on top of it that a later commit took in or dropped.
 
 .. list-table::
@@ -278,10 +278,64 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 26,297
      -
-
+   * - 23
+     - dtuq_pair ECO
+     - 3b60ef1
+     - late change ECO on run 11, GDS, sign-off in parts
+     - +35.6
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 23,662
+     -
+   * - 24
+     - dtuq_pair
+     - 9716ead
+     - make signoff, whole sign-off run
+     - +52.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 21,901
+     - 3,632
+   * - 24
+     - dtuq
+     - 9716ead
+     - make signoff, whole sign-off run
+     - +18.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 25,880
+     - 4,352
+   * - 25
+     - dtuq_pair ECO
+     - 96190e5
+     - make signoff, whole sign-off run
+     - +28.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 22,079
+     - 3,660
+   * - 25
+     - dtuq ECO
+     - 96190e5
+     - make signoff, sign-off run without DRC
+     - +18.5
+     - 0
+     - +5.8
+     - 0
+     - not run
+     - 25,880
+     - 4,352
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
 :doc:`006_pair_routed`, :doc:`007_pair_signoff`, :doc:`008_top_route`,
 :doc:`009_pair_slvt_tree`, :doc:`010_top_clock_and_repair`,
 :doc:`011_pair_routed_hold`, :doc:`012_top_grid_and_ports`,
-:doc:`013_top_clock_structure`, :doc:`014_pair_eco`.
+:doc:`013_top_clock_structure`, :doc:`014_pair_eco`, :doc:`015_release`.

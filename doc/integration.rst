@@ -1,0 +1,229 @@
+Pictor-DTUQ integration notes
+=============================
+
+These notes are for the chip team that places ``dtuq`` in the G.fast
+distribution-point chip. The subsystem is handed over in two states: the
+design frozen at RTL freeze, and the same design with the late change
+(``DTUS_LATE`` at status word 15, see the specification's section Late
+change). Both have the same outline, pins, bump plan and port budgets, and
+the top's own layout is the same in both. Only the partition ``dtuq_pair``
+differs, by 178 cells, most of them in the region kept for the change.
+
+``make handoff`` writes the views of both states into ``build/handoff/frozen``
+and ``build/handoff/eco``, each with a ``MANIFEST`` of checksums:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``dtuq/dtuq.gds``, ``dtuq_pair/dtuq_pair.gds``
+     - Layout, the top merged with its eight partition instances
+   * - ``dtuq/dtuq.lef``, ``dtuq_pair/dtuq_pair.lef``
+     - Abstract with pins and obstructions
+   * - ``*_slow.lib``, ``*_typical.lib``, ``*_fast.lib``
+     - Timing views, one per corner, each written with only that corner
+       loaded and from constraints without ``set_driving_cell``
+   * - ``*.v``
+     - Routed netlist
+   * - ``*_SS.spef``, ``*_TT.spef``, ``*_FF.spef``
+     - Sign-off parasitics by corner
+   * - ``func.sdc``, ``shift.sdc`` (and the partition's ``interfaces.sdc``)
+     - Constraints of the functional and scan shift modes
+
+Clock
+-----
+
+The core clock ``clk`` enters on the west edge at mid-height, and ``pclk``
+(APB, 100 MHz, asynchronous to ``clk``) beside it. The insertion delay inside
+the subsystem is at most 600 ps at the slow corner, and the demodulator and
+decoder balance their trees to the same root. The table gives the clock
+arrival at the registers behind each port group, measured from the ``clk``
+pin on the flat routed design with sign-off's parasitics.
+
+The arrivals are those of run 24, from the project's flat clock check
+(``make own-clock-dtuq``), in ps as earliest / mean / latest. The changed
+state has the same top layout and gives the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Port group
+     - Registers
+     - Slow corner (SS)
+     - Fast corner (FF)
+   * - Tones in (``tone_*``)
+     - 576
+     - 475.1 / 492.4 / 509.3
+     - 301.2 / 331.7 / 359.5
+   * - ``tone_ready``
+     - 8
+     - 475.4 / 492.3 / 508.5
+     - 301.3 / 331.4 / 358.9
+   * - RS request out (``rs_req_*``)
+     - 135
+     - 501.7 / 518.5 / 527.1
+     - 347.6 / 353.5 / 377.6
+   * - ``rs_req_credit``
+     - 1
+     - 501.8
+     - 348.0
+   * - RS return in (``rs_ret_*``)
+     - 145
+     - 439.8 / 532.1 / 534.4
+     - 322.3 / 375.3 / 379.4
+   * - ``rs_ret_credit``
+     - 16
+     - 502.0 / 514.8 / 528.7
+     - 347.1 / 363.0 / 379.2
+   * - DTU output (``dtu_out_*``)
+     - 143
+     - 526.1 / 536.5 / 539.1
+     - 376.5 / 385.1 / 387.4
+   * - OLR in (``olr_*``)
+     - 94
+     - 476.8 / 480.6 / 491.6
+     - 284.7 / 290.7 / 307.1
+   * - ``olr_ready``
+     - 1
+     - 490.7
+     - 307.0
+
+Over all of ``clk``'s registers and SRAMs the latest arrival is 551.9 ps at
+the slow corner (395.9 ps fast), of which at most 244.4 ps lies inside a
+partition, and the spread is 80.7 ps (112.6 ps fast). ``pclk`` reaches the
+APB registers at about 376 ps (SS) and 239 ps (FF), as sign-off's mean
+arrival gives it.
+
+Port budgets
+------------
+
+Every port of ``clk`` is constrained against the mean clock arrival at our own
+registers (``at_mean_arrival`` in ``func.sdc``), not against the ideal clock at
+the pin. The budget in the interface page's port table is the share of the
+1 ns cycle that the outside may use: for an input, data may arrive at the pin
+up to that long after the clock edge as our registers see it, and for an
+output, the receiver must capture it within that long after the same edge.
+The minimum delay is 0 on every port, so the outside must hold its inputs
+until our registers' clock edge has passed. The APB ports have 4.5 ns of the
+10 ns ``pclk`` cycle on the same terms. Sign-off checks the budgets with a
+``BUFx2`` driver and a 5 fF load on every port, and the skew of our port
+registers around their mean is at most 50 ps.
+
+Inside the subsystem each partition port has 550 ps on the top's side and
+450 ps on the partition's side, counted from the mean clock arrival at the
+partition's registers (``interfaces.sdc``). These budgets are fixed since RTL
+freeze and hold in both states.
+
+Power
+-----
+
+The subsystem is fed from the chip's flip-chip bump array, 50 um apart in x
+and y for each rail. VDD bumps stand at (12.5 + 50 i, 12.5 + 50 j) um and VSS
+bumps at (37.5 + 50 i, 37.5 + 50 j) um from the die's lower left corner, 100
+for VDD and 81 for VSS, each with a 16 um pad. Under each bump column the top
+has two 2 um M9 straps of that rail, centred 3 um either side of the bump, and
+an M8 strap every 12.5 um for each rail. Sign-off models each pad as five feed
+points 3 um apart along each strap under it (``flow/dtuq/supply_grid.txt``
+holds the figures, and ``scripts/feed_points.py`` writes the points).
+
+The static drop limit of 3% a rail is shared as 1% inside a partition and 2%
+at the top, since the two drops add. Each SRAM is taken as drawing 3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Frozen (run 24)
+     - Changed (run 25)
+   * - Partition
+     - 1%
+     - 0.53%
+     - 0.53%
+   * - Top, VDD / VSS
+     - 2%
+     - 0.95% / 0.96%
+     - 1.25% / 1.22% (the IR check alone)
+   * - Together, worse rail
+     - 3%
+     - 1.49%
+     - 1.78%
+
+Scan
+----
+
+There are 68 chains, all shifted on ``clk`` at 100 MHz with ``scan_en`` and
+``test_mode`` high. Chains 8p to 8p + 7 run through partition p, and chains
+64 to 67 through the top logic. Every flop is a scan flop of the kit's ``SDFH``
+family, which has only an inverted output, so the data is inverted at every
+stage of a chain and the pattern generator must count the inversions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Where
+     - Flops a chain, frozen
+     - Flops a chain, changed
+   * - 0 to 63
+     - partition p holds chains 8p to 8p + 7
+     - 697 to 698
+     - 700 to 703
+   * - 64 to 67
+     - top
+     - 1,138 to 1,139
+     - 1,138 to 1,139
+
+A full load takes 1,139 shift cycles plus one capture. The late change's 38
+flops went into the partition's chains near their places, 3 into chain 0 and
+5 into each of the others.
+
+In ``test_mode`` the APB flops are clocked from the core tree. Two of the top's
+chains pass between the APB and core flops, each through one ``DLLx1``
+lockup latch clocked by the APB side. A chain that holds APB flops starts with
+them, so every chain ends on a core flop. ``scan_en`` and ``test_mode`` must be
+held low in functional use.
+
+Resets and the first access
+---------------------------
+
+``rst_n`` resets the core domain and ``presetn`` the APB slave, each through a
+two-flop synchronizer, so each must be held low for at least three cycles of
+its clock. The interface page (Resets) gives the full behaviour. In short:
+
+* While the core is in reset and for at most 4 ``clk`` cycles after ``rst_n``
+  rises, ``tone_ready``, ``olr_ready`` and ``rs_ret_credit`` are low and no
+  request or output packet starts. These outputs are low from the 9th ``clk``
+  edge after ``rst_n`` falls.
+* The decoder may send its first return word in the cycle ending with the 5th
+  ``clk`` edge after ``rst_n`` rises.
+* An APB access that reaches the core while it is in reset ends with
+  ``apb_pslverr`` and no effect. The first access after the core reset ends is
+  carried out normally, and every counter, ``DTUS_LATE`` included, reads 0
+  until it first counts.
+* ``presetn`` alone does not disturb the tone, RS and output links.
+
+APB map
+-------
+
+The APB map is given in the interface page (APB, Top registers, Partition
+registers). Partition p answers at 0x100 + 0x100 p, word 32 j + i for its
+local line j. In the changed state word 15 of each line is ``DTUS_LATE``; in
+the frozen state it reads 0.
+
+What is not signed off
+----------------------
+
+Neither state is signed off as a whole. Both partitions pass their whole
+sign-off runs. Both tops miss the sign-off bound on the skew of the port
+registers at the fast corner (54.7 ps against 50, met at SS and TT), where
+the OLR slice's registers come early, and the project's own flat clock check
+reads 112.6 ps of skew at the fast corner against 100 (80.7 ps at the slow
+corner, where the specification sets the target). The changed top's DRC was
+not run in run 25 (its layout is the frozen top's, which passes DRC, with the
+changed partition, which passes its own), and sign-off refuses its frozen
+comparison because its layout equals the frozen top's; a byte comparison
+stands in. ``signoff/pending`` lists each item with its figure and cause.
