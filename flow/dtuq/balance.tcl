@@ -41,6 +41,34 @@ proc pad_pin {pin cell} {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name clock_pad -net_name clock_delay]
     set_dont_touch $buffer
+    return $buffer
+}
+
+proc partition_clock_pins {} {
+    get_pins -of_objects [get_cells -filter "ref_name == dtuq_pair" *] -filter "name == clk"
+}
+
+# Each tap of the plan with the register clock pins below it
+proc clock_taps {} {
+    set taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_tap_* [$inst getName]]} continue
+        lappend taps [list [$inst getName] [clock_pins_below [[$inst findITerm Y] getNet]]]
+    }
+    return $taps
+}
+
+# The end of the window: the latest partition flops or tap mean
+proc window_end {taps} {
+    lassign $::env(PAIR_CLOCK_LATENCY) internal_early internal_late
+    set latest 0.0
+    foreach pin [partition_clock_pins] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise] + $internal_late)}]
+    }
+    foreach tap $taps {
+        set latest [expr {max($latest, [mean_arrival [lindex $tap 1]])}]
+    }
+    return $latest
 }
 
 # Pads the taps, the partition pins and the test-mode selection; the caller
@@ -57,23 +85,13 @@ proc balance_clock {stage} {
 
     # A partition clock pin that comes early takes its delay buffers right
     # ahead of the pin, so that the partition still sees a sharp edge.
-    set pair_pins [get_pins -of_objects [get_cells -filter "ref_name == dtuq_pair" *] -filter "name == clk"]
-    set taps {}
-    foreach inst [$block getInsts] {
-        if {![string match clock_tap_* [$inst getName]]} continue
-        lappend taps [list [$inst getName] [clock_pins_below [[$inst findITerm Y] getNet]]]
-    }
-
-    set latest 0.0
-    foreach pin $pair_pins {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise] + $internal_late)}]
-    }
+    set pair_pins [partition_clock_pins]
+    set taps [clock_taps]
+    set latest [window_end $taps]
     foreach tap $taps {
         lassign $tap name pins
-        set arrival [mean_arrival $pins]
-        set latest [expr {max($latest, $arrival)}]
         utl::info FLW 973 [format "%s: tap %s, %d registers, mean %.1f ps before delay." \
-            $stage $name [llength $pins] $arrival]
+            $stage $name [llength $pins] [mean_arrival $pins]]
     }
     set target [expr {$latest - $spread}]
     utl::info FLW 974 [format "%s: latest flops at %.1f ps, window from %.1f ps." $stage $latest $target]
@@ -108,6 +126,8 @@ proc balance_clock {stage} {
         estimate_parasitics {*}$::balance_parasitics
     }
 
+    balance_port_registers $stage $taps $latest [list estimate_parasitics {*}$::balance_parasitics]
+
     set late 0.0
     foreach pin $pair_pins {
         set late [expr {max($late, [get_property $pin arrival_max_rise])}]
@@ -120,4 +140,161 @@ proc balance_clock {stage} {
     }
     set_dont_touch [get_cells clock_*]
     return $target
+}
+
+# Registers on port paths: every register that a timing path from an input
+# port ends at or a path to an output port starts from. Returns their cells'
+# names as dictionary keys. Repairs keep the registers, so the set is found
+# once a run.
+proc port_register_cells {} {
+    if {[info exists ::port_register_cells]} {
+        return $::port_register_cells
+    }
+    set cells [dict create]
+    foreach port [all_inputs -no_clocks] {
+        foreach end [find_timing_paths -from $port -group_path_count 5000 -endpoint_path_count 1] {
+            set pin [get_property $end endpoint]
+            if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+                dict set cells [get_full_name $cell] 1
+            }
+        }
+    }
+    foreach port [all_outputs] {
+        foreach end [find_timing_paths -to $port -group_path_count 5000 -endpoint_path_count 5000] {
+            set pin [get_property $end startpoint]
+            if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+                dict set cells [get_full_name $cell] 1
+            }
+        }
+    }
+    set ::port_register_cells $cells
+    return $cells
+}
+
+# The taps that clock port registers, each as its name, the port registers'
+# clock pins and all its clock pins
+proc port_groups {taps} {
+    set ports [port_register_cells]
+    set groups {}
+    foreach tap $taps {
+        lassign $tap name pins
+        set own [lmap pin $pins {
+            if {![dict exists $ports [get_full_name [get_property $pin instance]]]} continue
+            set pin
+        }]
+        if {[llength $own]} {
+            lappend groups [list $name $own $pins]
+        }
+    }
+    if {![llength $groups]} {
+        utl::error FLW 983 "No port register hangs on a tap of the clock plan."
+    }
+    return $groups
+}
+
+# The port registers' mean arrival, late at the slow corner and early at the
+# fast one, and for each group how far its earliest register comes before
+# that mean and its latest after it, at either corner
+proc port_spread {groups} {
+    set slow 0.0
+    set fast 0.0
+    set count 0
+    foreach group $groups {
+        foreach pin [lindex $group 1] {
+            set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+            set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+            incr count
+        }
+    }
+    set slow [expr {$slow / $count}]
+    set fast [expr {$fast / $count}]
+    set spreads {}
+    foreach group $groups {
+        set early 0.0
+        set late 0.0
+        foreach pin [lindex $group 1] {
+            set slow_offset [expr {[get_property $pin arrival_max_rise] - $slow}]
+            set fast_offset [expr {[get_property $pin arrival_min_rise] - $fast}]
+            set early [expr {max($early, -$slow_offset, -$fast_offset)}]
+            set late [expr {max($late, $slow_offset, $fast_offset)}]
+        }
+        lappend spreads [list $early $late]
+    }
+    list $slow $fast $count $spreads
+}
+
+# The port registers' clock pins all lie within 50 ps of their mean arrival
+# at every corner (the limits). Taps are delayed by buffer chains, which
+# speed up from the slow to the fast corner more than the plan's long wires,
+# so a register that the slow corner puts 30 ps early came 55 ps early at
+# the fast one (run 24). The taps whose port registers come more than
+# PORT_SPREAD (ps) before the mean, late at the slow corner or early at the
+# fast one, are named here, each with how far.
+proc early_port_taps {taps} {
+    set groups [port_groups $taps]
+    lassign [port_spread $groups] slow fast count spreads
+    set early_taps {}
+    foreach group $groups spread $spreads {
+        if {[lindex $spread 0] > $::env(PORT_SPREAD)} {
+            lappend early_taps [lindex $group 0] [lindex $spread 0]
+        }
+    }
+    return $early_taps
+}
+
+# Each such tap takes one more delay buffer at a time, the earliest first,
+# while its latest flop stays before the end of the window; retime is run
+# after each buffer. A buffer delays a tap about twice as much at the slow
+# corner as at the fast one, so a buffer that leaves the tap's worst offset
+# from the mean, early or late, no smaller than before is taken out again,
+# and the tap is done.
+proc balance_port_registers {stage taps latest retime} {
+    set pad_cell BUFx2_ASAP7_75t_L
+    set groups [port_groups $taps]
+    set done {}
+    set added 0
+    while {1} {
+        lassign [port_spread $groups] slow fast count spreads
+        set worst ""
+        foreach group $groups spread $spreads {
+            lassign $group name own pins
+            lassign $spread early late
+            if {$name in $done || $early <= $::env(PORT_SPREAD) || ($worst ne "" && $early <= $worst_early)} continue
+            set last 0.0
+            foreach pin $pins {
+                set last [expr {max($last, [get_property $pin arrival_max_rise])}]
+            }
+            if {$last < $latest} {
+                set worst $name
+                set worst_early $early
+                set worst_offset [expr {max($early, $late)}]
+            }
+        }
+        if {$worst eq ""} break
+        set buffer [pad_pin [get_pins $worst/A] $pad_cell]
+        {*}$retime
+        lassign [port_spread $groups] slow fast count spreads
+        foreach group $groups spread $spreads {
+            if {[lindex $group 0] eq $worst} {
+                set offset [expr {max([lindex $spread 0], [lindex $spread 1])}]
+            }
+        }
+        if {$offset >= $worst_offset} {
+            unset_dont_touch $buffer
+            remove_buffers $buffer
+            {*}$retime
+            lappend done $worst
+        } else {
+            incr added
+        }
+    }
+    lassign [port_spread $groups] slow fast count spreads
+    utl::info FLW 984 [format "%s: %d port registers on %d taps, mean %.1f ps late at the slow corner and %.1f ps early at the fast one; %d delay buffers added." \
+        $stage $count [llength $groups] $slow $fast $added]
+    foreach group $groups spread $spreads {
+        lassign $group name own
+        lassign $spread early late
+        utl::info FLW 985 [format "%s: tap %s, %d port registers, from %.1f ps before to %.1f ps after the mean." \
+            $stage $name [llength $own] $early $late]
+    }
 }

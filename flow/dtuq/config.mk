@@ -92,6 +92,14 @@ export CTS_ARGS           = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7
 export PRE_CTS_TCL        = $(DESIGN_DIR)/cts.tcl
 export PAIR_CLOCK_LATENCY = 199 251
 export CLOCK_SPREAD       = 90
+# The port registers must lie within 50 ps of their mean at every corner.
+# balance.tcl also delays each tap whose port registers come more than
+# PORT_SPREAD (ps) before that mean, late at the slow corner or early at the
+# fast one: on the estimates before routing, and again on the extraction in
+# the repair after routing, where the estimates' error on the plan's long
+# wires is gone. The rest of the 50 ps is left to the last ECO routes and to
+# the late arrival at the fast corner, which the flow does not read.
+export PORT_SPREAD        = 30
 
 # The stock repair runs before the budgets follow the tree, so it is skipped
 # and post_cts.tcl balances, reads the SDC again and repairs. SDC_FILE is

@@ -7,6 +7,7 @@ upvar #0 dtuq_plan plan
 source [file join [file dirname [info script]] floorplan.tcl]
 
 source [file join [file dirname [info script]] .. common routed_repair.tcl]
+source [file join [file dirname [info script]] balance.tcl]
 
 # The input pins over the slew limit on each data net. Clock nets are left
 # to the plan and the tree, whose own limit is far tighter.
@@ -126,11 +127,31 @@ set_dont_touch [get_cells clock_*]
 # round's ECO route can move a wire's end by that much.
 set_max_transition [expr {0.9 * $::env(ROUTED_MAX_SLEW)}] [current_design]
 
-proc slow_load_count {} {
-    dict size [slow_loads]
+# The balance before routing times the plan's long wires on estimates,
+# which read the trunk lines about 30 ps faster than their extraction (run
+# 24, clock_east and clock_base_3), so the taps with early port registers
+# are found again here on the extraction, and take delay buffers at their
+# input until no port register comes more than PORT_SPREAD before the mean.
+proc broken_limits {} {
+    set taps [clock_taps]
+    set ::early_port_taps [early_port_taps $taps]
+    foreach {name early} $::early_port_taps {
+        utl::info FLW 986 [format "Tap %s: port registers up to %.1f ps before the mean." $name $early]
+    }
+    expr {[dict size [slow_loads]] + [llength $::early_port_taps] / 2}
+}
+
+proc mend_limits {} {
+    split_slow_wires
+    if {[llength $::early_port_taps]} {
+        set taps [clock_taps]
+        unset_dont_touch [get_cells clock_*]
+        balance_port_registers 5_2_route $taps [window_end $taps] {}
+        set_dont_touch [get_cells clock_*]
+    }
 }
 
 set hold_options [expr {[info exists ::env(ROUTED_HOLD_ARGS)] ? $::env(ROUTED_HOLD_ARGS) : {}}]
 repair_routed_rounds $::env(ROUTED_REPAIR_ROUNDS) 0 $::env(ROUTED_HOLD_MARGIN) $hold_options \
-    slow_load_count "data nets over the slew aim" split_slow_wires
+    broken_limits "data nets over the slew aim and taps with early port registers" mend_limits
 
