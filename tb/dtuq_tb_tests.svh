@@ -1091,6 +1091,35 @@
                      address, offset_ns));
   endtask
 
+  // In test mode the APB side runs on clk, so an APB reset can end, and the
+  // next access reach the core, while the answer to the read it cut off is
+  // still coming back from the partition. That read is abandoned, and the
+  // next one must return its own word.
+  task automatic apb_reset_meets_answer(int offset);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    fork
+      apb_transfer(1'b0, line_address(15, REG_TIMEOUT), 32'h0, data, error, aborted);
+      begin
+        while (apb_psel !== 1'b1)
+          @(posedge clk);
+        wait_cycles(offset);
+        #(0.3 * period_ns);
+        presetn = 1'b0;
+        wait_cycles(3);
+        #(0.3 * period_ns);
+        presetn = 1'b1;
+      end
+    join
+    apb_read(line_address(0, REG_TIMEOUT), data);
+    note($sformatf("APB reset %0d cycles into a read of partition 7: %s, then line 0 TIMEOUT read %05h",
+                   offset, aborted ? "abandoned" : (error ? "pslverr" : "completed"), data));
+    if (data[19:0] != 20'(queues[0].timeout))
+      fail($sformatf("read of line 0 TIMEOUT after an APB reset %0d cycles into a read of partition 7 returned %05h, expected %05h",
+                     offset, data[19:0], 20'(queues[0].timeout)));
+  endtask
+
   task automatic run_apb_reset();
     int used [$];
     longint stalls_before;
@@ -1169,6 +1198,18 @@
     // The same against a partition register, whose access takes longer
     for (int i = 0; i < 16; i++)
       apb_core_race(line_address(9, REG_TIMEOUT), 32'h200 + i, 10.0 + 2.5 * i, 4 * period_ns);
+
+    // APB resets in test mode, each cutting off a read of partition 7
+    set_timeout(15, 32'h7_5a5a);
+    set_timeout(0, 32'h0_0c3c);
+    test_mode = 1'b1;
+    wait_cycles(20);
+    for (int offset = 0; offset <= 10; offset++)
+      apb_reset_meets_answer(offset);
+    test_mode = 1'b0;
+    wait_cycles(40);
+    check_line_status(0);
+    check_line_status(15);
   endtask
 
   // Register map
