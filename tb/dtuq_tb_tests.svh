@@ -121,6 +121,43 @@
     check_registers();
   endtask
 
+  // One-beat symbols on both lines of every stream until each line has
+  // numbered more than 16,384 of them, then a switch at the coming symbol on
+  // every line. The switch count is compared in all 16 bits, so a symbol
+  // number with bit 14 set must still find its arm.
+  task automatic switch_past_16384();
+    bit_table entries = new();
+    for (int line = 0; line < LINES; line++) begin
+      entries.random(0, 12);
+      download(line, entries);
+    end
+    for (int stream = 0; stream < 8; stream++) begin
+      int first;
+      first = lines[2 * stream].symbol_count < lines[2 * stream + 1].symbol_count ?
+              lines[2 * stream].symbol_count : lines[2 * stream + 1].symbol_count;
+      for (int symbol = first; symbol < 16390; symbol++) begin
+        queue_burst(stream, 0, 0, 1, 0);
+        queue_burst(stream, 1, 0, 1, 0);
+      end
+    end
+    wait_streams_idle(100000);
+    wait_olr_idle(10000);
+    for (int line = 0; line < LINES; line++)
+      arm(line, lines[line].symbol_count);
+    for (int stream = 0; stream < 8; stream++) begin
+      queue_burst(stream, 0, 0, 16, 15);
+      queue_burst(stream, 1, 0, 16, 15);
+    end
+    wait_streams_idle(2000);
+    wait_drain(20000);
+    for (int line = 0; line < LINES; line++) begin
+      if (lines[line].symbol_count < 16384 || lines[line].armed)
+        fail($sformatf("test set-up: line %0d is at symbol %0d, armed %0d", line, lines[line].symbol_count,
+                       lines[line].armed));
+      check_line_status(line, 1'b0);
+    end
+  endtask
+
   // Table switches, swept across the row-0 read
   task automatic run_table_switch();
     bit_table first [8];
@@ -128,7 +165,7 @@
     int offsets [8];
     int write_latency;
     longint base;
-    start_run(150000);
+    start_run(200000);
     olr_gap_percent = 10;
     offsets = '{-300, 0, 8, 14, 20, 26, 45, 0};
 
@@ -212,6 +249,8 @@
         fail($sformatf("test set-up: line %0d switched %0d times in the model", 2 * stream, lines[2 * stream].switches));
       check_line_status(2 * stream, stream == 0 || stream == 7);
     end
+
+    switch_past_16384();
   endtask
 
   // Refused arms, discarded updates, past counts and bursts of the wrong
