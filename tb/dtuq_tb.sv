@@ -1017,6 +1017,10 @@ module dtuq_tb;
           fail($sformatf("unknown APB response from %03h", request.address));
         apb_last_rdata = apb_prdata;
         apb_last_error = apb_pslverr;
+        // A partition answers a write with zero data, and the access returns its answer
+        if (request.write && request.address[11:8] inside {[4'h1:4'h8]} && apb_pslverr === 1'b0
+            && apb_prdata !== 32'h0)
+          fail($sformatf("APB write to %03h answered with read data %08h", request.address, apb_prdata));
       end
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
