@@ -165,7 +165,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
      end
      item = return_current[line];
      word = return_word[line];
-@@ -1065,16 +1069,20 @@
+@@ -1069,16 +1073,20 @@
      bit [11:0] address;
      bit [31:0] mask;
      bit [31:0] value;
@@ -187,7 +187,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
      check.name = name;
      register_checks.push_back(check);
    endfunction
-@@ -1085,9 +1093,14 @@
+@@ -1089,9 +1097,14 @@
      while (register_checks.size() > 0) begin
        check = register_checks.pop_front();
        apb_read(check.address, data);
@@ -203,7 +203,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
      end
    endtask
  
-@@ -1317,6 +1330,8 @@
+@@ -1321,6 +1334,8 @@
        expect_register(line_address(line, REG_DTUS_FAILED), 32'h0000_ffff, 32'(queue.failed), {where, " DTUS_FAILED"});
        expect_register(line_address(line, REG_DTUS_LOST), 32'h0000_ffff, 32'(queue.lost), {where, " DTUS_LOST"});
        expect_register(line_address(line, REG_DTUS_DUPLICATE), 32'h0000_ffff, 32'(queue.duplicate), {where, " DTUS_DUPLICATE"});
@@ -212,7 +212,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
        expect_register(line_address(line, REG_WINDOW), queue.ever_synchronized ? 32'h003f_01ff : 32'h003f_0100,
                        {10'h0, 6'(queue.window), 7'h0, queue.synchronized, 8'(queue.next)}, {where, " WINDOW"});
      endfunction
-@@ -1330,6 +1345,8 @@
+@@ -1334,6 +1349,8 @@
      expect_register(line_address(line, REG_DTUS_FAILED), 32'h0000_ffff, 32'(queues[line].failed), {where, " DTUS_FAILED"});
      expect_register(line_address(line, REG_DTUS_LOST), 32'h0000_ffff, 32'(queues[line].lost), {where, " DTUS_LOST"});
      expect_register(line_address(line, REG_DTUS_DUPLICATE), 32'h0000_ffff, 32'(queues[line].duplicate), {where, " DTUS_DUPLICATE"});
@@ -221,7 +221,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
    endfunction
  
    // The active half's reset value is not specified, so its polarity is
-@@ -1429,6 +1446,8 @@
+@@ -1433,6 +1450,8 @@
        "apb_reset": steps.run_apb_reset();
        "apb_map": steps.run_apb_map();
        "table_races": steps.run_table_races();
@@ -233,7 +233,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
 diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
 --- a/tb/dtuq_tb_tests.svh
 +++ b/tb/dtuq_tb_tests.svh
-@@ -536,6 +536,7 @@
+@@ -575,6 +575,7 @@
      expect_register(line_address(line, REG_DTUS_FAILED), 32'h0000_ffff, 32'(queue.failed), {where, " DTUS_FAILED"});
      expect_register(line_address(line, REG_DTUS_LOST), 32'h0000_ffff, 32'(queue.lost), {where, " DTUS_LOST"});
      expect_register(line_address(line, REG_DTUS_DUPLICATE), 32'h0000_ffff, 32'(queue.duplicate), {where, " DTUS_DUPLICATE"});
@@ -241,7 +241,7 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
      expect_register(line_address(line, REG_WINDOW), queue.ever_synchronized ? 32'h003f_01ff : 32'h003f_0100,
                      {10'h0, 6'(queue.window), 7'h0, queue.synchronized, 8'(queue.next)}, {where, " WINDOW"});
      check_registers();
-@@ -1242,7 +1243,9 @@
+@@ -1322,7 +1323,9 @@
      apb_write(line_address(0, REG_DTUS_SENT), 32'hffff);
      apb_write(line_address(0, REG_SWITCH_STATUS), 32'hffff_ffff);
      apb_write(line_address(15, REG_WINDOW), 32'hffff_ffff);
@@ -252,7 +252,7 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
      for (int partition = 0; partition < 8; partition++)
        foreach (partition_unlisted[i]) begin
          bit [11:0] address;
-@@ -1277,3 +1280,373 @@
+@@ -1357,3 +1360,373 @@
      wait_cycles(40);
      apb_expect(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "ID back in functional mode");
    endtask
