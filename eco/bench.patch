@@ -252,7 +252,7 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
      for (int partition = 0; partition < 8; partition++)
        foreach (partition_unlisted[i]) begin
          bit [11:0] address;
-@@ -1357,3 +1360,373 @@
+@@ -1357,3 +1360,378 @@
      wait_cycles(40);
      apb_expect(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "ID back in functional mode");
    endtask
@@ -487,6 +487,11 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
 +      apb_expect(line_address(used[i], 31), 32'hffff_ffff, 32'h0,
 +                 $sformatf("unlisted word %0d of partition %0d beside a late count", 32 * (used[i] % 2) + 31,
 +                           used[i] / 2));
++    // Word 15 ignores writes, and a write is answered with zero data
++    foreach (used[i]) begin
++      apb_write(line_address(used[i], REG_DTUS_LATE), 32'hffff_ffff);
++      expect_late(used[i], "after a write to it");
++    end
 +    for (int line = 0; line < LINES; line++)
 +      expect_reorder_status(line);
 +    check_line_status(2);
