@@ -252,7 +252,7 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
      for (int partition = 0; partition < 8; partition++)
        foreach (partition_unlisted[i]) begin
          bit [11:0] address;
-@@ -1357,3 +1360,378 @@
+@@ -1357,3 +1360,387 @@
      wait_cycles(40);
      apb_expect(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "ID back in functional mode");
    endtask
@@ -621,11 +621,20 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
 +    expect_reorder_status(line);
 +  endtask
 +
++  // The count on both sides of the carry into bit 12
++  task automatic late_count_carry(int line);
++    late_copies(line, 4095 - queues[line].late);
++    expect_late(line, "at 4,095");
++    late_copies(line, 1);
++    expect_late(line, "at 4,096");
++  endtask
++
 +  task automatic run_late_status();
-+    start_run(60000);
++    start_run(100000);
 +    set_dtu_bytes(10, 64);
 +    release_new(10, 2);
 +    late_read_timing(10);
++    late_count_carry(10);
 +    late_core_reset(12);
 +    wait_drain(2000);
 +    for (int line = 0; line < LINES; line++)
