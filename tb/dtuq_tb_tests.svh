@@ -121,6 +121,43 @@
     check_registers();
   endtask
 
+  // One-beat symbols on both lines of every stream until each line has
+  // numbered more than 16,384 of them, then a switch at the coming symbol on
+  // every line. The switch count is compared in all 16 bits, so a symbol
+  // number with bit 14 set must still find its arm.
+  task automatic switch_past_16384();
+    bit_table entries = new();
+    for (int line = 0; line < LINES; line++) begin
+      entries.random(0, 12);
+      download(line, entries);
+    end
+    for (int stream = 0; stream < 8; stream++) begin
+      int first;
+      first = lines[2 * stream].symbol_count < lines[2 * stream + 1].symbol_count ?
+              lines[2 * stream].symbol_count : lines[2 * stream + 1].symbol_count;
+      for (int symbol = first; symbol < 16390; symbol++) begin
+        queue_burst(stream, 0, 0, 1, 0);
+        queue_burst(stream, 1, 0, 1, 0);
+      end
+    end
+    wait_streams_idle(100000);
+    wait_olr_idle(10000);
+    for (int line = 0; line < LINES; line++)
+      arm(line, lines[line].symbol_count);
+    for (int stream = 0; stream < 8; stream++) begin
+      queue_burst(stream, 0, 0, 16, 15);
+      queue_burst(stream, 1, 0, 16, 15);
+    end
+    wait_streams_idle(2000);
+    wait_drain(20000);
+    for (int line = 0; line < LINES; line++) begin
+      if (lines[line].symbol_count < 16384 || lines[line].armed)
+        fail($sformatf("test set-up: line %0d is at symbol %0d, armed %0d", line, lines[line].symbol_count,
+                       lines[line].armed));
+      check_line_status(line, 1'b0);
+    end
+  endtask
+
   // Table switches, swept across the row-0 read
   task automatic run_table_switch();
     bit_table first [8];
@@ -128,7 +165,7 @@
     int offsets [8];
     int write_latency;
     longint base;
-    start_run(150000);
+    start_run(200000);
     olr_gap_percent = 10;
     offsets = '{-300, 0, 8, 14, 20, 26, 45, 0};
 
@@ -212,6 +249,8 @@
         fail($sformatf("test set-up: line %0d switched %0d times in the model", 2 * stream, lines[2 * stream].switches));
       check_line_status(2 * stream, stream == 0 || stream == 7);
     end
+
+    switch_past_16384();
   endtask
 
   // Refused arms, discarded updates, past counts and bursts of the wrong
@@ -1091,6 +1130,35 @@
                      address, offset_ns));
   endtask
 
+  // In test mode the APB side runs on clk, so an APB reset can end, and the
+  // next access reach the core, while the answer to the read it cut off is
+  // still coming back from the partition. That read is abandoned, and the
+  // next one must return its own word.
+  task automatic apb_reset_meets_answer(int offset);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    fork
+      apb_transfer(1'b0, line_address(15, REG_TIMEOUT), 32'h0, data, error, aborted);
+      begin
+        while (apb_psel !== 1'b1)
+          @(posedge clk);
+        wait_cycles(offset);
+        #(0.3 * period_ns);
+        presetn = 1'b0;
+        wait_cycles(3);
+        #(0.3 * period_ns);
+        presetn = 1'b1;
+      end
+    join
+    apb_read(line_address(0, REG_TIMEOUT), data);
+    note($sformatf("APB reset %0d cycles into a read of partition 7: %s, then line 0 TIMEOUT read %05h",
+                   offset, aborted ? "abandoned" : (error ? "pslverr" : "completed"), data));
+    if (data[19:0] != 20'(queues[0].timeout))
+      fail($sformatf("read of line 0 TIMEOUT after an APB reset %0d cycles into a read of partition 7 returned %05h, expected %05h",
+                     offset, data[19:0], 20'(queues[0].timeout)));
+  endtask
+
   task automatic run_apb_reset();
     int used [$];
     longint stalls_before;
@@ -1169,6 +1237,18 @@
     // The same against a partition register, whose access takes longer
     for (int i = 0; i < 16; i++)
       apb_core_race(line_address(9, REG_TIMEOUT), 32'h200 + i, 10.0 + 2.5 * i, 4 * period_ns);
+
+    // APB resets in test mode, each cutting off a read of partition 7
+    set_timeout(15, 32'h7_5a5a);
+    set_timeout(0, 32'h0_0c3c);
+    test_mode = 1'b1;
+    wait_cycles(20);
+    for (int offset = 0; offset <= 10; offset++)
+      apb_reset_meets_answer(offset);
+    test_mode = 1'b0;
+    wait_cycles(40);
+    check_line_status(0);
+    check_line_status(15);
   endtask
 
   // Register map
