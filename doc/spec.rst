@@ -421,6 +421,18 @@ The balance runs first on a trial global route after the tree and again on
 the real global route, since the plan's long wires come out 20 to 50 ps slower
 on their routes than estimated from the placement.
 
+The registers on port paths must also lie within 50 ps of their own mean at
+every corner. The taps of column 0 and the west band hang near the clock pin
+and reach the window through chains of ``BUFx2`` delay buffers, which lose
+half their delay from the slow to the fast corner, where a 130 um line stage
+of the plan loses a sixth. A tap whose port registers come more than 30 ps
+before the port registers' mean, late at the slow corner or early at the fast
+one, therefore takes further delay buffers, one at a time, and a buffer that
+leaves the tap's worst offset no smaller is taken out again. This balance runs
+after the window's, and once more in the repair after routing on the
+extraction, because the estimates read the plan's long wires about 30 ps fast
+and so hide how early these taps are.
+
 In ``test_mode`` the APB domain takes ``clk`` through the clock selection
 beside the west band. Its ``clk`` input has a tap of its own, delayed so that
 the APB flops shift inside the same window as the core flops.
