@@ -42,7 +42,7 @@ decoder balance their trees to the same root. The table gives the clock
 arrival at the registers behind each port group, measured from the ``clk``
 pin on the flat routed design with sign-off's parasitics.
 
-The arrivals are those of run 24, from the project's flat clock check
+The arrivals are those of run 29, from the project's flat clock check
 (``make own-clock-dtuq``), in ps as earliest / mean / latest. The changed
 state has the same top layout and gives the same figures.
 
@@ -56,44 +56,44 @@ state has the same top layout and gives the same figures.
      - Fast corner (FF)
    * - Tones in (``tone_*``)
      - 576
-     - 475.1 / 492.4 / 509.3
-     - 301.2 / 331.7 / 359.5
+     - 499.0 / 506.5 / 515.0
+     - 322.4 / 339.5 / 359.4
    * - ``tone_ready``
      - 8
-     - 475.4 / 492.3 / 508.5
-     - 301.3 / 331.4 / 358.9
+     - 500.0 / 506.4 / 514.1
+     - 322.4 / 339.2 / 358.8
    * - RS request out (``rs_req_*``)
      - 135
-     - 501.7 / 518.5 / 527.1
-     - 347.6 / 353.5 / 377.6
+     - 501.5 / 518.4 / 527.1
+     - 347.4 / 353.4 / 377.6
    * - ``rs_req_credit``
      - 1
-     - 501.8
-     - 348.0
+     - 501.6
+     - 347.8
    * - RS return in (``rs_ret_*``)
      - 145
-     - 439.8 / 532.1 / 534.4
+     - 439.8 / 532.1 / 534.3
      - 322.3 / 375.3 / 379.4
    * - ``rs_ret_credit``
      - 16
-     - 502.0 / 514.8 / 528.7
-     - 347.1 / 363.0 / 379.2
+     - 501.8 / 514.7 / 528.7
+     - 346.9 / 363.0 / 379.2
    * - DTU output (``dtu_out_*``)
      - 143
-     - 526.1 / 536.5 / 539.1
-     - 376.5 / 385.1 / 387.4
+     - 526.1 / 536.0 / 538.5
+     - 376.5 / 384.6 / 386.9
    * - OLR in (``olr_*``)
      - 94
-     - 476.8 / 480.6 / 491.6
-     - 284.7 / 290.7 / 307.1
+     - 522.7 / 533.2 / 537.9
+     - 317.1 / 319.8 / 328.2
    * - ``olr_ready``
      - 1
-     - 490.7
-     - 307.0
+     - 528.6
+     - 328.0
 
-Over all of ``clk``'s registers and SRAMs the latest arrival is 551.9 ps at
-the slow corner (395.9 ps fast), of which at most 244.4 ps lies inside a
-partition, and the spread is 80.7 ps (112.6 ps fast). ``pclk`` reaches the
+Over all of ``clk``'s registers and SRAMs the latest arrival is 551.2 ps at
+the slow corner (395.3 ps fast), of which at most 244.4 ps lies inside a
+partition, and the spread is 80.5 ps (88.4 ps fast). ``pclk`` reaches the
 APB registers at about 376 ps (SS) and 239 ps (FF), as sign-off's mean
 arrival gives it.
 
@@ -130,26 +130,28 @@ points 3 um apart along each strap under it (``flow/dtuq/supply_grid.txt``
 holds the figures, and ``scripts/feed_points.py`` writes the points).
 
 The static drop limit of 3% a rail is shared as 1% inside a partition and 2%
-at the top, since the two drops add. Each SRAM is taken as drawing 3 mW.
+at the top, since the two drops add. Each SRAM is taken as drawing 3 mW. The
+top's figure counts the partitions' own power, taken from their sign-off run
+(34.5 mW each at TT on the workload run, 290.7 mW for the subsystem).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Frozen (run 24)
-     - Changed (run 25)
+     - Frozen (run 29)
+     - Changed (run 30)
    * - Partition
      - 1%
      - 0.53%
      - 0.53%
    * - Top, VDD / VSS
      - 2%
-     - 0.95% / 0.96%
-     - 1.25% / 1.22% (the IR check alone)
+     - 1.25% / 1.22%
+     - 1.25% / 1.22%
    * - Together, worse rail
      - 3%
-     - 1.49%
+     - 1.77%
      - 1.78%
 
 Scan
@@ -217,13 +219,10 @@ the frozen state it reads 0.
 What is not signed off
 ----------------------
 
-Neither state is signed off as a whole. Both partitions pass their whole
-sign-off runs. Both tops miss the sign-off bound on the skew of the port
-registers at the fast corner (54.7 ps against 50, met at SS and TT), where
-the OLR slice's registers come early, and the project's own flat clock check
-reads 112.6 ps of skew at the fast corner against 100 (80.7 ps at the slow
-corner, where the specification sets the target). The changed top's DRC was
-not run in run 25 (its layout is the frozen top's, which passes DRC, with the
-changed partition, which passes its own), and sign-off refuses its frozen
-comparison because its layout equals the frozen top's; a byte comparison
-stands in. ``signoff/pending`` lists each item with its figure and cause.
+The frozen state is signed off at both levels: both whole runs give SIGNOFF
+PASS, and so do the release bars (run 29). In the changed state the partition
+gives SIGNOFF PASS, and the top passes every check that sign-off ran on it,
+DRC included, but stays SIGNOFF OPEN, because sign-off refuses its frozen
+comparison for a layout that equals the frozen top's and so measures no cells
+added or moved. A byte comparison of the top's DEF and netlist with the frozen
+top's stands in. ``signoff/pending`` lists these rows.

@@ -7,7 +7,7 @@ the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
 Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
-16, 19, 20, 22, 24 and 25), and else the flow's final report. A commit with a ``+`` means
+16, 19, 20, 22, 24, 25, 28, 29 and 30), and else the flow's final report. A commit with a ``+`` means
 changes on top of it that a later commit took in or dropped.
 
 .. list-table::
@@ -333,9 +333,87 @@ changes on top of it that a later commit took in or dropped.
      - not run
      - 25,880
      - 4,352
+   * - 26
+     - dtuq
+     - 8dabbec+
+     - GDS, from run 24's placement
+     - +18.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 25,880
+     - 4,352
+   * - 27
+     - dtuq
+     - 8dabbec+
+     - GDS, from run 24's placement
+     - -14.2
+     - 
+     - +5.9
+     - 0
+     - 
+     - 
+     - 
+   * - 28
+     - dtuq
+     - ac04cab
+     - GDS, from run 24's placement
+     - +18.1
+     - 0
+     - +9.2
+     - 0
+     - 
+     - 25,819
+     - 4,347
+   * - 29
+     - dtuq_pair
+     - ac04cab
+     - make signoff, whole sign-off run
+     - +52.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 21,901
+     - 3,632
+   * - 29
+     - dtuq
+     - ac04cab
+     - make signoff, whole sign-off run
+     - +18.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 25,819
+     - 4,347
+   * - 30
+     - dtuq_pair ECO
+     - ac04cab
+     - make signoff, whole sign-off run
+     - +28.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 22,079
+     - 3,660
+   * - 30
+     - dtuq ECO
+     - ac04cab
+     - make signoff, whole sign-off run
+     - +18.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 25,819
+     - 4,347
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
 :doc:`006_pair_routed`, :doc:`007_pair_signoff`, :doc:`008_top_route`,
 :doc:`009_pair_slvt_tree`, :doc:`010_top_clock_and_repair`,
 :doc:`011_pair_routed_hold`, :doc:`012_top_grid_and_ports`,
-:doc:`013_top_clock_structure`, :doc:`014_pair_eco`, :doc:`015_release`.
+:doc:`013_top_clock_structure`, :doc:`014_pair_eco`, :doc:`015_release`,
+:doc:`016_port_registers`, :doc:`017_release_1_1`.
