@@ -410,10 +410,55 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 25,819
      - 4,347
+   * - 31
+     - dtuq_pair
+     - e65873c
+     - make ci, make signoff and make handoff in one clean checkout
+     - +52.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 21,901
+     - 
+   * - 31
+     - dtuq
+     - e65873c
+     - make ci, make signoff and make handoff in one clean checkout
+     - +18.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 25,819
+     - 
+   * - 31
+     - dtuq_pair ECO
+     - e65873c
+     - make ci, make signoff and make handoff in one clean checkout
+     - +28.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 22,079
+     - 
+   * - 31
+     - dtuq ECO
+     - e65873c
+     - make ci, make signoff and make handoff in one clean checkout
+     - +18.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 25,819
+     - 
+
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
 :doc:`006_pair_routed`, :doc:`007_pair_signoff`, :doc:`008_top_route`,
 :doc:`009_pair_slvt_tree`, :doc:`010_top_clock_and_repair`,
 :doc:`011_pair_routed_hold`, :doc:`012_top_grid_and_ports`,
 :doc:`013_top_clock_structure`, :doc:`014_pair_eco`, :doc:`015_release`,
-:doc:`016_port_registers`, :doc:`017_release_1_1`.
+:doc:`016_port_registers`, :doc:`017_release_1_1`, :doc:`018_release_1_2`.

@@ -18,6 +18,11 @@ routed partition, so the subsystem is handed over in two states: frozen and
 changed. `make signoff` built and judged both states from one clean checkout
 of `ac04cab` (runs 29 and 30, [runs/017_release_1_1.rst](runs/017_release_1_1.rst)),
 and `make handoff` wrote the views of both.
+Run 31 ([runs/018_release_1_2.rst](runs/018_release_1_2.rst)) repeated
+`make ci`, `make signoff` and `make handoff` in one clean checkout of
+`e65873c` (same design inputs as `ac04cab`): all three ended with status 0,
+every verdict and figure below came out the same, and sign-off still refuses
+the changed top's frozen comparison.
 
 **The frozen state is signed off.** The partition and the top both give
 SIGNOFF PASS in their whole sign-off runs, every own check passes, and
@@ -99,7 +104,7 @@ the bench tests for the surviving faults are from the commit of this file.
 ### Open
 
 - `signoff/pending`: the changed top's frozen comparison and goals, which
-  sign-off (1.6d, tried again) refuses for a top whose layout did not change;
+  sign-off (1.6d, tried again on run 31) refuses for a top whose layout did not change;
   a byte comparison of the top's DEF and netlist stands in
   (`make own-frozen-dtuq_eco`).
 - Two of sign-off's mutants survive the bench, and no check that keeps to the
