@@ -119,9 +119,13 @@ the bench tests for the surviving faults are from the commit of this file.
   port registers' taps less early than they are; the pass after routing
   mends it. Estimates that match the extraction would save that pass its
   delay buffers.
-- The port buffers of the top stand where the stock placement puts them; a
-  hook that held them at their pins (run 21b) cleared a slew miss but moved a
-  port-register tap. Runs 24 to 30 have no slew miss.
+- The port buffers of the top stand where the stock placement puts them.
+  Holding them at their pins was tried again on the balanced port registers
+  (run 32, [runs/019_port_buffers_again.rst](runs/019_port_buffers_again.rst)).
+  Setup improved to +44.8 ps, but the tap of column 3's data gate came late,
+  with a port-register skew of 51.9 ps at FF against 50, and two pins were at
+  326 ps of slew against 320. The change was not kept. Runs 24 to 31 have no
+  slew miss.
 - The late change's counter wrap at 16 bits is not run by the bench.
 
 ## Layout of the repository
