@@ -67,5 +67,11 @@ figure, and the three ``tool:`` rows of ``signoff/pending`` stay. The own byte
 comparison (``make own-frozen-dtuq_eco``) passed in the same run, and all four
 own-check status files are 0.
 
-Not run in run 31: ``signoff run --release`` was started on the same files
-after the hand-off, and its verdicts are not in this record.
+The release bars were then run on the same files
+(``signoff run signoff/NAME.toml --release -j 8``, ``build/signoff/NAME.release``)::
+
+    SIGNOFF PASS dtuq_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dtuq_pair_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dtuq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+They were not run on the changed top, because its open tool rows bar them.
