@@ -252,7 +252,7 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
      for (int partition = 0; partition < 8; partition++)
        foreach (partition_unlisted[i]) begin
          bit [11:0] address;
-@@ -1357,3 +1360,387 @@
+@@ -1357,3 +1360,409 @@
      wait_cycles(40);
      apb_expect(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "ID back in functional mode");
    endtask
@@ -273,9 +273,9 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
 +
 +  // Explicit reads of the two counters against the model
 +  task automatic expect_late(int line, string what);
-+    apb_expect(line_address(line, REG_DTUS_DUPLICATE), 32'h0000_ffff, 32'(queues[line].duplicate),
++    apb_expect(line_address(line, REG_DTUS_DUPLICATE), 32'h0000_ffff, {16'h0, 16'(queues[line].duplicate)},
 +               $sformatf("line %0d DTUS_DUPLICATE %s", line, what));
-+    apb_expect(line_address(line, REG_DTUS_LATE), 32'h0000_ffff, 32'(queues[line].late),
++    apb_expect(line_address(line, REG_DTUS_LATE), 32'h0000_ffff, {16'h0, 16'(queues[line].late)},
 +               $sformatf("line %0d DTUS_LATE %s", line, what));
 +  endtask
 +
@@ -629,12 +629,34 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
 +    expect_late(line, "at 4,096");
 +  endtask
 +
++  // Late copies up to a count, in blocks that each release within the wait of
++  // late_copies
++  task automatic late_copies_to(int line, int count);
++    while (queues[line].late < count)
++      late_copies(line, count - queues[line].late < 2000 ? count - queues[line].late : 2000);
++  endtask
++
++  // The count across the carry into bit 15, and through 65,535 back to 0
++  task automatic late_count_wrap(int line);
++    late_copies_to(line, 32767);
++    expect_late(line, "at 32,767");
++    late_copies(line, 1);
++    expect_late(line, "at 32,768");
++    late_copies_to(line, 65535);
++    expect_late(line, "at 65,535");
++    late_copies(line, 1);
++    expect_late(line, "at 0 after 65,535");
++    late_copies(line, 1);
++    expect_late(line, "at 1 after 65,535");
++  endtask
++
 +  task automatic run_late_status();
-+    start_run(100000);
++    start_run(400000);
 +    set_dtu_bytes(10, 64);
 +    release_new(10, 2);
 +    late_read_timing(10);
 +    late_count_carry(10);
++    late_count_wrap(10);
 +    late_core_reset(12);
 +    wait_drain(2000);
 +    for (int line = 0; line < LINES; line++)
