@@ -577,3 +577,17 @@ chains, and routes and repairs incrementally. The pins and the outline do not
 move, so all eight instances take the change and the top's own cells stay
 where they are. Each level has its own sign-off configuration for the changed
 state, with the frozen database as reference.
+
+The patched bench has two runs of its own. ``late`` works through the cases
+of the Late copies table on six lines. ``late_status`` treats the counter as a
+register on lines 10 and 12: reads swept across the cycle in which it moves,
+core resets 0 to 8 cycles after a late copy, and line 10's count read at
+4,095 and 4,096, at 32,767 and 32,768, and at 65,535, 0 and 1. Line 10 drops
+no copy in the window, so its ``DTUS_DUPLICATE`` wraps in the same cycle as
+``DTUS_LATE`` and is read beside it.
+
+The wrap sets the length of ``late_status``. A late copy is at least four
+words on the return link (a 64-byte DTU), so the 61,440 copies from 4,096 to
+65,536 take at least 245,760 cycles, and the run spends 259,777 on them.
+Sign-off allows twelve runs of a bench and the patched design files already
+list twelve, so the wrap extends ``late_status`` rather than adding a run.

@@ -95,6 +95,15 @@ the bench tests for the surviving faults are from the commit of this file.
   own reason.
 - `make signoff` and `make handoff` for both states; integration notes in
   [doc/integration.rst](doc/integration.rst).
+- The late change's counter wrap at 16 bits. The `late_status` run takes line
+  10's `DTUS_LATE` through 32,767 and 32,768 to 65,535 and reads it wrap to 0
+  and then 1, with `DTUS_DUPLICATE` wrapping beside it. The run grew from
+  33,920 to 293,697 cycles, or from about 1.5 to 11 s in Verilator, and all
+  twelve runs of the changed bench now take 32.7 s in sign-off (21.7 s
+  before). `make function-eco` passed every check it runs and took 288 s on 3
+  threads, against 275 s before. `make bench-faults` shows the run failing on
+  a `DTUS_LATE` that saturates, has bit 15 stuck at 0 or is 14 bits wide, and
+  on event counters that saturate. The bench before the wrap passed all four.
 
 ### Open
 
@@ -117,7 +126,9 @@ the bench tests for the surviving faults are from the commit of this file.
 - The port buffers of the top stand where the stock placement puts them; a
   hook that held them at their pins (run 21b) cleared a slew miss but moved a
   port-register tap. Runs 24 to 30 have no slew miss.
-- The late change's counter wrap at 16 bits is not run by the bench.
+- The longer `late_status` run also goes into sign-off's gate simulations of
+  the changed partition (each run on two netlists from four starts), and the
+  time it adds there has not been measured.
 
 ## Layout of the repository
 
