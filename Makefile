@@ -8,6 +8,7 @@ include flow/dtuq.mk
 include scripts/checks.mk
 include eco/eco.mk
 include scripts/bench_faults.mk
+include scripts/mutant_proofs.mk
 
 SIGNOFF_THREADS ?= 8
 
@@ -21,6 +22,7 @@ help:
 	@echo "make own-checks-dtuq_pair, own-checks-dtuq   the project's own sign-off scripts"
 	@echo "make eco-tree     the RTL and bench with the late change, in build/eco/tree"
 	@echo "make bench-faults  each fault in tests/cases against the bench run that must catch it"
+	@echo "make mutant-proofs  the mutants that no bench run can catch, proved equal from reset"
 	@echo "make dtuq_pair_eco-final, dtuq_pair_eco-abstract, dtuq_eco-final   the late change on the routed layouts"
 
 # every landing: sources against the limits, the bench and its mutants in
