@@ -416,4 +416,5 @@ Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`009_pair_slvt_tree`, :doc:`010_top_clock_and_repair`,
 :doc:`011_pair_routed_hold`, :doc:`012_top_grid_and_ports`,
 :doc:`013_top_clock_structure`, :doc:`014_pair_eco`, :doc:`015_release`,
-:doc:`016_port_registers`, :doc:`017_release_1_1`.
+:doc:`016_port_registers`, :doc:`017_release_1_1`,
+:doc:`018_surviving_mutants`.

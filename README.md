@@ -91,6 +91,11 @@ the bench tests for the surviving faults are from the commit of this file.
   late change's word-15 select on writes and `DTUS_LATE` bit 12 stuck at 0.
   `make bench-faults` (outside CI) shows each failing its run and the run
   passing without it.
+- The reset value of `miss` in `dtuq_reorder_line` with bit 3 set, a mutant
+  that no port shows: `make mutant-proofs` (outside CI, about 14 minutes)
+  proves it equal to the frozen line from reset and finds its bad input
+  (`synced` reset to 1) not equal. Sign-off also proves it equivalent in its
+  own draw at the partition, where the other 30 mutants are all caught.
 - The project's own checks (`scripts/`), each failing on its bad input for its
   own reason.
 - `make signoff` and `make handoff` for both states; integration notes in
@@ -102,13 +107,15 @@ the bench tests for the surviving faults are from the commit of this file.
   sign-off (1.6d, tried again) refuses for a top whose layout did not change;
   a byte comparison of the top's DEF and netlist stands in
   (`make own-frozen-dtuq_eco`).
-- Two of sign-off's mutants survive the bench, and no check that keeps to the
-  ports can kill them: the reset value of `miss` in `dtuq_reorder_line` (bit
-  3 set) never reaches an output, because the first store after reset
-  overwrites it before any compare can clear `synced` (a k-induction proof on
-  a scratch copy, not committed, showed this); and `layout_slots[5]` stuck at
-  1 in `last_mask` rotates a window of W < 32 slots over all 32 pages, which
-  changes SRAM row addresses but not the data. Both stay listed.
+- One of sign-off's mutants survives the bench at the top (29 of 30 caught in
+  `make function-dtuq`, with the bench as released): `layout_slots[5]`
+  stuck at 1 where `last_mask` is formed in `dtuq_reorder_line`. A window of
+  W < 32 slots then rotates over all 32 page entries, which changes the SRAM
+  rows of a slot for 3, 5, 6 or 7 pages a DTU but, as far as the bench and the
+  argument in [runs/018_surviving_mutants.rst](runs/018_surviving_mutants.rst)
+  show, not the data. The specification does not say which rows slot k uses,
+  so no bench check of the rows was added, and a proof at the ports of
+  `dtuq_reorder` with the SRAM model had no answer in 30 minutes.
 - The flow's estimates read the clock plan's long wires 30 to 40 ps faster
   than their extraction (record 016), so the balance before routing sees the
   port registers' taps less early than they are; the pass after routing
@@ -153,4 +160,6 @@ chip integration of both states, in `build/handoff`), `make model` (the Murphi
 models, outside CI), `make dtuq_pair-final` and `make dtuq-final` (a level to
 GDS), `make eco-tree` and `make dtuq_pair_eco-final` (the late change),
 `make cell-classes` (cells by origin), `make bench-faults` (each fault case in
-`tests/cases` against the bench run that must catch it).
+`tests/cases` against the bench run that must catch it), `make mutant-proofs`
+(mutants that no bench run can catch, proved equal to the frozen RTL from
+reset).
