@@ -916,6 +916,33 @@ module dtuq_tb;
     end
   endfunction
 
+  // Reorder SRAM rows
+  // A line's W slots each own a fixed group of G pages of R rows, so between
+  // two layout changes the line writes no more than W x G x R distinct rows of
+  // its SRAM, whichever rows they are.
+  function automatic int rows_allowed(int dtu_bytes);
+    int rows_per_page;
+    int pages_per_dtu;
+    rows_per_page = SRAM_ROWS / pages_per_line;
+    pages_per_dtu = (rows_per_dtu(dtu_bytes) + rows_per_page - 1) / rows_per_page;
+    return window_size(dtu_bytes) * pages_per_dtu * rows_per_page;
+  endfunction
+
+  function automatic void monitor_sram_rows();
+    for (int line = 0; line < LINES; line++) begin
+      int allowed;
+      if (!rst_n) begin
+        dtuq_rows_pkg::forget_rows(line);
+        continue;
+      end
+      allowed = rows_allowed(lines[line].dtu_bytes);
+      if (dtuq_rows_pkg::rows_counted[line] > allowed)
+        fail($sformatf("line %0d wrote %0d distinct rows of its reorder SRAM with DTU_BYTES at %0d, over the %0d rows of its %0d slots",
+                       line, dtuq_rows_pkg::rows_counted[line], lines[line].dtu_bytes, allowed,
+                       window_size(lines[line].dtu_bytes)));
+    end
+  endfunction
+
   // Every clk edge
   always @(posedge clk) begin
     cycle++;
@@ -934,6 +961,7 @@ module dtuq_tb;
         rise_cycle = cycle;
     end
     monitor_reset_outputs();
+    monitor_sram_rows();
     if (rst_n) begin
       for (int stream = 0; stream < 8; stream++) begin
         if (measuring && tone_valid[stream] && !tone_ready[stream])
@@ -1133,8 +1161,12 @@ module dtuq_tb;
       if (data[5:0] != 8 && data[5:0] != 16 && data[5:0] != 32)
         fail($sformatf("CONFIG gives %0d pages per line", data[5:0]));
       pages_per_line = int'(data[5:0]);
-      for (int line = 0; line < LINES; line++)
+      for (int line = 0; line < LINES; line++) begin
         queues[line].resize(lines[line].dtu_bytes);
+        if (dtuq_rows_pkg::models[line] != 1)
+          fail($sformatf("%0d SRAM models took the reorder SRAM of line %0d, expected 1", dtuq_rows_pkg::models[line],
+                         line));
+      end
     endtask
 
     function automatic void queue_burst(int stream, int local_line, longint start_at = 0, int beats = BEATS,
@@ -1227,10 +1259,16 @@ module dtuq_tb;
         fail($sformatf("test set-up: arm of line %0d %s by the model", line, accepted ? "accepted" : "refused"));
     endtask
 
+    // The row count starts again once the write is answered. The register
+    // takes the write well before the answer comes back, and the line takes
+    // no return word while it lays out the new size, so every row written from
+    // then on belongs to the new layout.
     task automatic set_dtu_bytes(int line, bit [31:0] bytes);
+      dtuq_rows_pkg::forget_rows(line);
       apb_write(line_address(line, REG_DTU_BYTES), bytes);
       lines[line].dtu_bytes = clamp_dtu_bytes(bytes);
       queues[line].resize(lines[line].dtu_bytes);
+      dtuq_rows_pkg::forget_rows(line);
     endtask
 
     task automatic set_timeout(int line, int cycles);
