@@ -7,7 +7,7 @@ the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
 Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
-16, 19, 20, 22, 24, 25, 28, 29 and 30), and else the flow's final report. A commit with a ``+`` means
+16, 19, 20, 22, 24, 25, 28, 29, 30, 31 and 33), and else the flow's final report. A commit with a ``+`` means
 changes on top of it that a later commit took in or dropped.
 
 .. list-table::
@@ -454,6 +454,50 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 25,819
      - 
+   * - 33
+     - dtuq_pair
+     - 3054e1f
+     - make ci, make signoff and make handoff in one clean checkout
+     - +52.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 21,901
+     - 
+   * - 33
+     - dtuq
+     - 3054e1f
+     - make ci, make signoff and make handoff in one clean checkout
+     - +18.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 25,819
+     - 
+   * - 33
+     - dtuq_pair ECO
+     - 3054e1f
+     - make ci, make signoff and make handoff in one clean checkout
+     - +28.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 22,079
+     - 
+   * - 33
+     - dtuq ECO
+     - 3054e1f
+     - make ci, make signoff and make handoff in one clean checkout
+     - +18.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 25,819
+     - 
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
@@ -462,4 +506,5 @@ Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`011_pair_routed_hold`, :doc:`012_top_grid_and_ports`,
 :doc:`013_top_clock_structure`, :doc:`014_pair_eco`, :doc:`015_release`,
 :doc:`016_port_registers`, :doc:`017_release_1_1`, :doc:`018_release_1_2`,
-:doc:`019_port_buffers_again`, :doc:`020_surviving_mutants`.
+:doc:`019_port_buffers_again`, :doc:`020_surviving_mutants`,
+:doc:`022_release_run_33`.

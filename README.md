@@ -18,11 +18,13 @@ routed partition, so the subsystem is handed over in two states: frozen and
 changed. `make signoff` built and judged both states from one clean checkout
 of `ac04cab` (runs 29 and 30, [runs/017_release_1_1.rst](runs/017_release_1_1.rst)),
 and `make handoff` wrote the views of both.
-Run 31 ([runs/018_release_1_2.rst](runs/018_release_1_2.rst)) repeated
-`make ci`, `make signoff` and `make handoff` in one clean checkout of
-`e65873c` (same design inputs as `ac04cab`): all three ended with status 0,
-every verdict and figure below came out the same, and sign-off still refuses
-the changed top's frozen comparison.
+Runs 31 and 33 ([runs/018_release_1_2.rst](runs/018_release_1_2.rst),
+[runs/022_release_run_33.rst](runs/022_release_run_33.rst)) repeated
+`make ci`, `make signoff` and `make handoff` in one clean checkout each, of
+`e65873c` and of `3054e1f` (same design inputs as `ac04cab`; `3054e1f` adds
+the late counter's wrap test to the bench). All three steps ended with status
+0 both times, every verdict and figure below came out the same, and sign-off
+still refuses the changed top's frozen comparison.
 
 **The frozen state is signed off.** The partition and the top both give
 SIGNOFF PASS in their whole sign-off runs, every own check passes, and
@@ -41,8 +43,9 @@ because the top's layout is the frozen top's (the `tool:` rows in
 `--release` passes on the changed partition and was not run on the changed
 top, since an open item bars it.
 
-The figures below come from that checkout at `ac04cab`. The bench figures and
-the bench tests for the surviving faults are from the commit of this file.
+The figures below come from that checkout at `ac04cab`, and run 33 at
+`3054e1f` gave each of them again. The bench figures and the bench tests for
+the surviving faults are from the commit of this file.
 
 | Target | Limit | Frozen (run 29) | Changed (run 30) |
 |---|---|---|---|
@@ -114,22 +117,33 @@ the bench tests for the surviving faults are from the commit of this file.
   threads, against 275 s before. `make bench-faults` shows the run failing on
   a `DTUS_LATE` that saturates, has bit 15 stuck at 0 or is 14 bits wide, and
   on event counters that saturate. The bench before the wrap passed all four.
+  In sign-off's gate simulation of the changed partition the wrap test adds
+  about a minute and a half at four threads (277 s before, 364 s with it, on
+  run 33's netlists, [runs/022_release_run_33.rst](runs/022_release_run_33.rst)).
+- The reorder SRAM's rows. Each line's W slots own fixed groups of G pages, so
+  between two `DTU_BYTES` writes a line may write no more than W x G x R
+  distinct rows of its SRAM, whichever rows they are. The bench counts them at
+  the pins of the SRAM model, in the RTL and in netlists alike, and fails past
+  that bound. `make bench-faults` (15 of 15 cases) shows the `reorder` run
+  failing on bit 5 of `layout_slots` read as 1 in every last-slot comparison,
+  a fault that no earlier run caught. Sign-off's gate simulations pass with
+  the check at the partition, the top and the changed partition on run 33's
+  netlists ([runs/020_surviving_mutants.rst](runs/020_surviving_mutants.rst)).
 
 ### Open
 
 - `signoff/pending`: the changed top's frozen comparison and goals, which
-  sign-off (1.6d, tried again on run 31) refuses for a top whose layout did not change;
+  sign-off (1.6d, tried again on runs 31 and 33) refuses for a top whose layout did not change;
   a byte comparison of the top's DEF and netlist stands in
   (`make own-frozen-dtuq_eco`).
 - One of sign-off's mutants survives the bench at the top (29 of 30 caught in
-  `make function-dtuq`, with the bench as released): `layout_slots[5]`
-  stuck at 1 where `last_mask` is formed in `dtuq_reorder_line`. A window of
-  W < 32 slots then rotates over all 32 page entries, which changes the SRAM
-  rows of a slot for 3, 5, 6 or 7 pages a DTU but, as far as the bench and the
-  argument in [runs/020_surviving_mutants.rst](runs/020_surviving_mutants.rst)
-  show, not the data. The specification does not say which rows slot k uses,
-  so no bench check of the rows was added, and a proof at the ports of
-  `dtuq_reorder` with the SRAM model had no answer in 30 minutes.
+  `make function-dtuq`, with the row check too): `layout_slots[5]` stuck at 1
+  in the comparison with 8 that marks the last slot of `dtuq_reorder_line`.
+  That mark is used only by a window of 8 slots, whose page list repeats
+  every 8 entries, so the mutant gives the window the same pages and is equal
+  to the frozen line. This is argued in
+  [runs/020_surviving_mutants.rst](runs/020_surviving_mutants.rst), not
+  proved: two proofs from reset had no answer (16.5 and 19.1 minutes).
 - The flow's estimates read the clock plan's long wires 30 to 40 ps faster
   than their extraction (record 016), so the balance before routing sees the
   port registers' taps less early than they are; the pass after routing
@@ -142,9 +156,6 @@ the bench tests for the surviving faults are from the commit of this file.
   with a port-register skew of 51.9 ps at FF against 50, and two pins were at
   326 ps of slew against 320. The change was not kept. Runs 24 to 31 have no
   slew miss.
-- The longer `late_status` run also goes into sign-off's gate simulations of
-  the changed partition (each run on two netlists from four starts), and the
-  time it adds there has not been measured.
 
 ## Layout of the repository
 
