@@ -10,7 +10,8 @@ dtuq_DESIGN ?= designs/dtuq.json
 dtuq_BUILD  ?= build/dtuq
 
 DTUQ_SCRIPTS = $(wildcard flow/dtuq/*.tcl flow/dtuq/*.sdc flow/common/*.tcl) flow/dtuq/supply_grid.txt \
-               $(dtuq_CONFIG) tools/flow.mk tools/routed_repair.mk $(dtuq_LAYOUT_HOOK) $(DTUQ_PAIR_VIEW_FILES)
+               scripts/hold_port_buffers.tcl $(dtuq_CONFIG) tools/flow.mk tools/routed_repair.mk $(dtuq_LAYOUT_HOOK) \
+               $(DTUQ_PAIR_VIEW_FILES)
 DTUQ_SOURCES = $(dtuq_DESIGN) $(call design_list,dtuq,files) \
                $(wildcard flow/dtuq/*.sdc) $(dtuq_CONFIG) tools/synth.tcl tools/flow.mk \
                $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef $(DTUQ_PAIR_VIEWS)/dtuq_pair_slow.lib

@@ -66,6 +66,11 @@ export PLACE_DENSITY        = 0.55
 # it is done; repair_design then buffers the placed netlist.
 export GPL_KEEP_OVERFLOW     = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/open_regions.tcl
+# Each port buffer is placed beside its pin before the repair buffers the
+# placed netlist, so that the wire to the logic is an inside net. The repair
+# after routing fails if one lies farther than PORT_BUFFER_REACH (um).
+export PRE_RESIZE_TCL        = $(PROJECT_DIR)/scripts/hold_port_buffers.tcl
+export PORT_BUFFER_REACH     = 10
 
 # placement repair, at the slow corner with both corners loaded
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/dont_use.tcl

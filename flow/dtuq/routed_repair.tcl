@@ -155,3 +155,26 @@ set hold_options [expr {[info exists ::env(ROUTED_HOLD_ARGS)] ? $::env(ROUTED_HO
 repair_routed_rounds $::env(ROUTED_REPAIR_ROUNDS) 0 $::env(ROUTED_HOLD_MARGIN) $hold_options \
     broken_limits "data nets over the slew aim and taps with early port registers" mend_limits
 
+
+# Port buffers must still stand beside their pins.
+set block [ord::get_db_block]
+set held 0
+set loose {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN} || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    set reach [ord::dbu_to_microns [expr {abs([$pin xCenter] - [$cell xCenter]) + abs([$pin yCenter] - [$cell yCenter])}]]
+    if {$reach <= $::env(PORT_BUFFER_REACH) && [$inst isDoNotTouch] && [$net isDoNotTouch]} {
+        incr held
+    } else {
+        lappend loose [$bterm getName]
+    }
+}
+if {[llength $loose] || !$held} {
+    utl::error FLW 988 "[llength $loose] port buffers are not held at their pins: [lrange $loose 0 9]"
+}
+utl::info FLW 989 "All $held port buffers lie within $::env(PORT_BUFFER_REACH) um of their pins."
