@@ -2,6 +2,7 @@
 # of slow edges made stronger, hold repaired, and the figures
 
 source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] slew.tcl]
 
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -39,10 +40,8 @@ proc clock_network {} {
 # sharpened every edge near the partitions and filled the channels.
 set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 for {set pass 0} {$pass < 6} {incr pass} {
-    with_output_to_variable text { report_check_types -max_slew -violators }
     set drivers [dict create]
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
+    foreach name [slew_violators] {
         set pin [get_pins -quiet $name]
         if {![llength $pin]} continue
         set net [get_nets -quiet -of_objects $pin]
