@@ -228,69 +228,267 @@ proc port_spread {groups} {
 # speed up from the slow to the fast corner more than the plan's long wires,
 # so a register that the slow corner puts 30 ps early came 55 ps early at
 # the fast one (run 24). The taps whose port registers come more than
-# PORT_SPREAD (ps) before the mean, late at the slow corner or early at the
-# fast one, are named here, each with how far.
-proc early_port_taps {taps} {
+# PORT_SPREAD (ps) from the mean, late at the slow corner or early at the
+# fast one, are named here with how far and on which side. Without late,
+# only the early side counts.
+proc port_taps_off {taps {sides {early}}} {
     set groups [port_groups $taps]
     lassign [port_spread $groups] slow fast count spreads
-    set early_taps {}
+    set off {}
     foreach group $groups spread $spreads {
-        if {[lindex $spread 0] > $::env(PORT_SPREAD)} {
-            lappend early_taps [lindex $group 0] [lindex $spread 0]
+        lassign $spread early late
+        if {$early > $::env(PORT_SPREAD)} {
+            lappend off [lindex $group 0] early $early
+        } elseif {"late" in $sides && $late > $::env(PORT_SPREAD)} {
+            lappend off [lindex $group 0] late $late
         }
     }
-    return $early_taps
+    return $off
 }
 
-# Each such tap takes one more delay buffer at a time, the earliest first,
-# while its latest flop stays before the end of the window; retime is run
-# after each buffer. A buffer delays a tap about twice as much at the slow
-# corner as at the fast one, so a buffer that leaves the tap's worst offset
-# from the mean, early or late, no smaller than before is taken out again,
-# and the tap is done.
-proc balance_port_registers {stage taps latest retime} {
+proc worst_offset {spread} {
+    expr {max([lindex $spread 0], [lindex $spread 1])}
+}
+
+# The largest offset of any tap, and that of the named tap
+proc port_offsets {groups name} {
+    lassign [port_spread $groups] slow fast count spreads
+    set largest 0.0
+    set own 0.0
+    foreach group $groups spread $spreads {
+        set largest [expr {max($largest, [worst_offset $spread])}]
+        if {[lindex $group 0] eq $name} {
+            set own [worst_offset $spread]
+        }
+    }
+    list $largest $own
+}
+
+# The buffers, inverters and clock gates of a tap's clock network
+proc clock_cells_below {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend cells {*}[clock_cells_below [$output getNet]]
+            }
+        }
+    }
+    return $cells
+}
+
+proc earliest_arrival {pins} {
+    set first 1e30
+    foreach pin $pins {
+        set first [expr {min($first, [get_property $pin arrival_max_rise])}]
+    }
+    return $first
+}
+
+proc latest_arrival {pins} {
+    set last 0.0
+    foreach pin $pins {
+        set last [expr {max($last, [get_property $pin arrival_max_rise])}]
+    }
+    return $last
+}
+
+# The kit's threshold flavours from slow to fast. The plan's buffers are
+# already SLVT, the tree builder's LVT, and the clock gates come from the
+# RTL as RVT.
+proc faster_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} {
+        return ""
+    }
+    set next [dict get {R L L SL SL ""} $vt]
+    if {$next eq ""} {
+        return ""
+    }
+    return $stem$next
+}
+
+proc swap_master {inst name} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    $inst setDoNotTouch $kept
+}
+
+# Ways to bring a late tap forward, strongest first: take out a delay buffer
+# ahead of it, make its clock gates one threshold faster, then the buffers of
+# its tree. Each is its kind with the commands that make it and those that
+# take it back.
+proc earlier_moves {name pad_cell} {
+    set block [ord::get_db_block]
+    set tap [$block findInst $name]
+    set moves {}
+
+    foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [[$iterm getInst] getName]
+        if {[string match clock_pad* $driver]} {
+            lappend moves [list pad [list [list remove_pad $driver]] [list [list pad_pin [get_pins $name/A] $pad_cell]]]
+        }
+    }
+
+    set cells [clock_cells_below [[$tap findITerm Y] getNet]]
+    foreach kind {ICG BUF} {
+        set make {}
+        set undo {}
+        foreach inst $cells {
+            set master [[$inst getMaster] getName]
+            if {![string match $kind* $master]} continue
+            set faster [faster_master $inst]
+            if {$faster eq ""} continue
+            lappend make [list swap_master $inst $faster]
+            lappend undo [list swap_master $inst $master]
+        }
+        if {[llength $make]} {
+            lappend moves [list $kind $make $undo]
+        }
+    }
+    return $moves
+}
+
+# A delay buffer out again. remove_buffers with no match strips every
+# buffer, the clock tree too, so the name must match one cell. Returns
+# whether the buffer is gone.
+proc remove_pad {name} {
+    set pad [get_cells -quiet $name]
+    if {[llength $pad] != 1} {
+        utl::error FLW 987 "Delay buffer $name not found."
+    }
+    unset_dont_touch $pad
+    remove_buffers $pad
+    expr {[[ord::get_db_block] findInst $name] eq "NULL"}
+}
+
+proc run_commands {commands} {
+    foreach command $commands {
+        {*}$command
+    }
+}
+
+# Each tap whose port registers lie more than PORT_SPREAD from the mean is
+# brought toward it, the farthest first. An early tap takes one more delay
+# buffer at its input at a time, while its latest flop stays before the end
+# of the window. With late among the sides, a late tap is brought forward by
+# the moves above, while its earliest flop stays inside the window; once no
+# move is left for it, the earliest tap is delayed instead, which moves the
+# mean toward the late one. retime is run after each move.
+#
+# A buffer delays a tap about twice as much at the slow corner as at the
+# fast one, so a move can overshoot. A move that leaves the tap's worst
+# offset, early or late, no smaller than before is taken back, and with both
+# sides also one that raises the largest offset of any tap. A tap that no
+# move helps is done, and the done taps are left in ::port_taps_settled.
+proc balance_port_registers {stage taps latest retime {sides {early}}} {
     set pad_cell BUFx2_ASAP7_75t_L
+    set window_start [expr {$latest - $::env(CLOCK_SPREAD)}]
     set groups [port_groups $taps]
-    set done {}
-    set added 0
-    while {1} {
+    set settled [expr {[info exists ::port_taps_settled] ? $::port_taps_settled : {}}]
+    set spent [dict create]
+    set counts [dict create pads 0 removed 0 faster 0 mean 0]
+    for {set step 0} {$step < 100} {incr step} {
         lassign [port_spread $groups] slow fast count spreads
+
+        # the farthest tap, and the earliest as a way to move the mean
         set worst ""
+        set earliest ""
         foreach group $groups spread $spreads {
             lassign $group name own pins
             lassign $spread early late
-            if {$name in $done || $early <= $::env(PORT_SPREAD) || ($worst ne "" && $early <= $worst_early)} continue
-            set last 0.0
-            foreach pin $pins {
-                set last [expr {max($last, [get_property $pin arrival_max_rise])}]
+            if {$earliest eq "" || $early > $earliest_early} {
+                set earliest $name
+                set earliest_early $early
+                set earliest_pins $pins
             }
-            if {$last < $latest} {
+            if {$name in $settled} continue
+            if {$early > $::env(PORT_SPREAD)} {
+                set side early
+                set offset $early
+            } elseif {"late" in $sides && $late > $::env(PORT_SPREAD)} {
+                set side late
+                set offset $late
+            } else {
+                continue
+            }
+            if {$worst eq "" || $offset > $worst_offset} {
                 set worst $name
-                set worst_early $early
-                set worst_offset [expr {max($early, $late)}]
+                set worst_offset $offset
+                set worst_side $side
+                set worst_pins $pins
             }
         }
         if {$worst eq ""} break
-        set buffer [pad_pin [get_pins $worst/A] $pad_cell]
-        {*}$retime
-        lassign [port_spread $groups] slow fast count spreads
-        foreach group $groups spread $spreads {
-            if {[lindex $group 0] eq $worst} {
-                set offset [expr {max([lindex $spread 0], [lindex $spread 1])}]
+
+        set move ""
+        if {$worst_side eq "early"} {
+            if {[latest_arrival $worst_pins] < $latest} {
+                set move [list pads $worst]
+            }
+        } else {
+            foreach candidate [earlier_moves $worst $pad_cell] {
+                if {[lindex $candidate 0] ni [expr {[dict exists $spent $worst] ? [dict get $spent $worst] : {}}]} {
+                    set move $candidate
+                    break
+                }
+            }
+            if {$move eq "" && $earliest ne $worst && $earliest_early > 0 && [latest_arrival $earliest_pins] < $latest} {
+                set move [list mean $earliest]
             }
         }
-        if {$offset >= $worst_offset} {
-            unset_dont_touch $buffer
-            remove_buffers $buffer
-            {*}$retime
-            lappend done $worst
+        if {$move eq ""} {
+            lappend settled $worst
+            continue
+        }
+
+        lassign [port_offsets $groups $worst] largest before
+        lassign $move kind make undo
+        if {$kind in {pads mean}} {
+            set buffer [pad_pin [get_pins $make/A] $pad_cell]
+            set undo [list [list remove_pad [get_full_name $buffer]]]
+        } elseif {$kind eq "pad"} {
+            if {![remove_pad [lindex $make 0 1]]} {
+                utl::warn FLW 990 "Delay buffer [lindex $make 0 1] ahead of $worst stays."
+                dict lappend spent $worst $kind
+                continue
+            }
         } else {
-            incr added
+            run_commands $make
+        }
+        {*}$retime
+        lassign [port_offsets $groups $worst] largest_after after
+        set kept [expr {$after < $before}]
+        if {"late" in $sides && $largest_after > $largest} {
+            set kept 0
+        }
+        if {$worst_side eq "late" && [earliest_arrival $worst_pins] < $window_start} {
+            set kept 0
+        }
+        if {$kept} {
+            dict incr counts [dict get {pads pads mean mean pad removed ICG faster BUF faster} $kind]
+            continue
+        }
+        run_commands $undo
+        {*}$retime
+        if {$kind in {pads mean}} {
+            lappend settled $worst
+        } else {
+            dict lappend spent $worst $kind
         }
     }
+    set ::port_taps_settled $settled
+
     lassign [port_spread $groups] slow fast count spreads
-    utl::info FLW 984 [format "%s: %d port registers on %d taps, mean %.1f ps late at the slow corner and %.1f ps early at the fast one; %d delay buffers added." \
-        $stage $count [llength $groups] $slow $fast $added]
+    utl::info FLW 984 [format "%s: %d port registers on %d taps, mean %.1f ps late at the slow corner and %.1f ps early at the fast one; %d delay buffers added, %d taken out, %d moves to faster cells, %d buffers that move the mean." \
+        $stage $count [llength $groups] $slow $fast [dict get $counts pads] [dict get $counts removed] \
+        [dict get $counts faster] [dict get $counts mean]]
     foreach group $groups spread $spreads {
         lassign $group name own
         lassign $spread early late

@@ -100,10 +100,12 @@ export CLOCK_SPREAD       = 90
 # The port registers must lie within 50 ps of their mean at every corner.
 # balance.tcl also delays each tap whose port registers come more than
 # PORT_SPREAD (ps) before that mean, late at the slow corner or early at the
-# fast one: on the estimates before routing, and again on the extraction in
-# the repair after routing, where the estimates' error on the plan's long
-# wires is gone. The rest of the 50 ps is left to the last ECO routes and to
-# the late arrival at the fast corner, which the flow does not read.
+# fast one, on the estimates before routing. On the extraction in the repair
+# after routing, where the estimates' error on the plan's long wires is gone,
+# it also brings forward each tap whose port registers come more than
+# PORT_SPREAD after the mean. The rest of the 50 ps is left to the last ECO
+# routes and to the late arrival at the fast corner, which the flow does not
+# read.
 export PORT_SPREAD        = 30
 
 # The stock repair runs before the budgets follow the tree, so it is skipped

@@ -8,15 +8,15 @@ source [file join [file dirname [info script]] floorplan.tcl]
 
 source [file join [file dirname [info script]] .. common routed_repair.tcl]
 source [file join [file dirname [info script]] balance.tcl]
+source [file join [file dirname [info script]] slew.tcl]
 
-# The input pins over the slew limit on each data net. Clock nets are left
-# to the plan and the tree, whose own limit is far tighter.
+# The input pins over the slew limit on each data net, those that the mode
+# ports hold constant included. Clock nets are left to the plan and the
+# tree, whose own limit is far tighter.
 proc slow_loads {} {
     set block [ord::get_db_block]
-    with_output_to_variable text { report_check_types -max_slew -violators }
     set loads [dict create]
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} continue
+    foreach name [slew_violators] {
         set pin [get_pins -quiet $name]
         if {![llength $pin] || [get_property $pin direction] ne "input"} continue
         set net [get_nets -quiet -of_objects $pin]
@@ -129,32 +129,39 @@ set_max_transition [expr {0.9 * $::env(ROUTED_MAX_SLEW)}] [current_design]
 
 # The balance before routing times the plan's long wires on estimates,
 # which read the trunk lines about 30 ps faster than their extraction (run
-# 24, clock_east and clock_base_3), so the taps with early port registers
-# are found again here on the extraction, and take delay buffers at their
-# input until no port register comes more than PORT_SPREAD before the mean.
+# 24, clock_east and clock_base_3), so the taps whose port registers lie
+# more than PORT_SPREAD from their mean are found again here on the
+# extraction. Here the balance works from both sides: a late tap, such as a
+# clock gate's whose registers the placement spread toward the ports, is
+# brought forward, since delaying every other tap toward it would take most
+# of the window. A tap that no move helped in an earlier round counts no more.
+set ::port_taps_settled {}
+
 proc broken_limits {} {
     set taps [clock_taps]
-    set ::early_port_taps [early_port_taps $taps]
-    foreach {name early} $::early_port_taps {
-        utl::info FLW 986 [format "Tap %s: port registers up to %.1f ps before the mean." $name $early]
+    set ::taps_off {}
+    foreach {name side offset} [port_taps_off $taps {early late}] {
+        if {$name in $::port_taps_settled} continue
+        utl::info FLW 986 [format "Tap %s: port registers up to %.1f ps %s the mean." \
+            $name $offset [expr {$side eq "early" ? "before" : "after"}]]
+        lappend ::taps_off $name
     }
-    expr {[dict size [slow_loads]] + [llength $::early_port_taps] / 2}
+    expr {[dict size [slow_loads]] + [llength $::taps_off]}
 }
 
 proc mend_limits {} {
     split_slow_wires
-    if {[llength $::early_port_taps]} {
+    if {[llength $::taps_off]} {
         set taps [clock_taps]
         unset_dont_touch [get_cells clock_*]
-        balance_port_registers 5_2_route $taps [window_end $taps] {}
+        balance_port_registers 5_2_route $taps [window_end $taps] {} {early late}
         set_dont_touch [get_cells clock_*]
     }
 }
 
 set hold_options [expr {[info exists ::env(ROUTED_HOLD_ARGS)] ? $::env(ROUTED_HOLD_ARGS) : {}}]
 repair_routed_rounds $::env(ROUTED_REPAIR_ROUNDS) 0 $::env(ROUTED_HOLD_MARGIN) $hold_options \
-    broken_limits "data nets over the slew aim and taps with early port registers" mend_limits
-
+    broken_limits "data nets over the slew aim and taps off the port registers' mean" mend_limits
 
 # Port buffers must still stand beside their pins.
 set block [ord::get_db_block]
