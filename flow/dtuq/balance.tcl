@@ -496,3 +496,83 @@ proc balance_port_registers {stage taps latest retime {sides {early}}} {
             $stage $name [llength $own] $early $late]
     }
 }
+
+# The window at the fast corner. Delay buffers lose about half their delay
+# from the slow to the fast corner and the plan's lines a sixth, so the taps
+# that reach the window through long BUFx2 chains come early there, and the
+# flops that the slow corner keeps within CLOCK_SPREAD spread wider at the
+# fast one. The times are early arrivals at the fast corner, the latest of the
+# top's own flops ends the window, and it starts FAST_CLOCK_SPREAD (ps)
+# before that. Returns the start.
+proc fast_window_start {taps} {
+    set latest 0.0
+    foreach tap $taps {
+        foreach pin [lindex $tap 1] {
+            set latest [expr {max($latest, [get_property $pin arrival_min_rise])}]
+        }
+    }
+    expr {$latest - $::env(FAST_CLOCK_SPREAD)}
+}
+
+proc fast_earliest {pins} {
+    set first 1e30
+    foreach pin $pins {
+        set first [expr {min($first, [get_property $pin arrival_min_rise])}]
+    }
+    return $first
+}
+
+# The taps whose earliest flop comes before the fast window, each with how
+# far, the earliest first
+proc early_fast_taps {taps} {
+    set start [fast_window_start $taps]
+    set early {}
+    foreach tap $taps {
+        lassign $tap name pins
+        set offset [expr {$start - [fast_earliest $pins]}]
+        if {$offset > 0} {
+            lappend early [list $name $offset]
+        }
+    }
+    lsort -real -decreasing -index 1 $early
+}
+
+# Each tap that comes before the fast window takes one more delay buffer at
+# its input at a time, the earliest first, while its latest flop at the slow
+# corner stays before the end of the slow window (latest). A buffer that
+# breaks that bound or does not bring the tap's earliest flop later is taken
+# out again, and the tap is done. The done taps are left in
+# ::fast_taps_settled.
+proc balance_fast_window {stage taps latest retime} {
+    set pad_cell BUFx2_ASAP7_75t_L
+    set settled [expr {[info exists ::fast_taps_settled] ? $::fast_taps_settled : {}}]
+    set added 0
+    for {set step 0} {$step < 100} {incr step} {
+        set tap ""
+        foreach entry [early_fast_taps $taps] {
+            if {[lindex $entry 0] ni $settled} {
+                set tap [lindex $entry 0]
+                break
+            }
+        }
+        if {$tap eq ""} break
+        set pins [lindex [lsearch -inline -index 0 $taps $tap] 1]
+        if {[latest_arrival $pins] >= $latest} {
+            lappend settled $tap
+            continue
+        }
+        set before [fast_earliest $pins]
+        set buffer [pad_pin [get_pins $tap/A] $pad_cell]
+        {*}$retime
+        if {[latest_arrival $pins] > $latest || [fast_earliest $pins] <= $before} {
+            remove_pad [get_full_name $buffer]
+            {*}$retime
+            lappend settled $tap
+            continue
+        }
+        incr added
+    }
+    set ::fast_taps_settled $settled
+    utl::info FLW 991 [format "%s: %d delay buffers for the fast window, which starts at %.1f ps; %d taps still before it." \
+        $stage $added [fast_window_start $taps] [llength [early_fast_taps $taps]]]
+}

@@ -137,8 +137,19 @@ set_max_transition [expr {0.9 * $::env(ROUTED_MAX_SLEW)}] [current_design]
 # of the window. A tap that no move helped in an earlier round counts no more.
 set ::port_taps_settled {}
 
+# The window is kept at the fast corner too, where the sign-off extraction
+# first shows how much the taps behind long delay chains gain.
+set ::fast_taps_settled {}
+
 proc broken_limits {} {
     set taps [clock_taps]
+    set ::fast_taps {}
+    foreach entry [early_fast_taps $taps] {
+        lassign $entry name offset
+        if {$name in $::fast_taps_settled} continue
+        utl::info FLW 992 [format "Tap %s: flops up to %.1f ps before the window at the fast corner." $name $offset]
+        lappend ::fast_taps $name
+    }
     set ::taps_off {}
     foreach {name side offset} [port_taps_off $taps {early late}] {
         if {$name in $::port_taps_settled} continue
@@ -146,14 +157,15 @@ proc broken_limits {} {
             $name $offset [expr {$side eq "early" ? "before" : "after"}]]
         lappend ::taps_off $name
     }
-    expr {[dict size [slow_loads]] + [llength $::taps_off]}
+    expr {[dict size [slow_loads]] + [llength $::fast_taps] + [llength $::taps_off]}
 }
 
 proc mend_limits {} {
     split_slow_wires
-    if {[llength $::taps_off]} {
+    if {[llength $::fast_taps] || [llength $::taps_off]} {
         set taps [clock_taps]
         unset_dont_touch [get_cells clock_*]
+        balance_fast_window 5_2_route $taps [window_end $taps] {}
         balance_port_registers 5_2_route $taps [window_end $taps] {} {early late}
         set_dont_touch [get_cells clock_*]
     }
@@ -161,7 +173,7 @@ proc mend_limits {} {
 
 set hold_options [expr {[info exists ::env(ROUTED_HOLD_ARGS)] ? $::env(ROUTED_HOLD_ARGS) : {}}]
 repair_routed_rounds $::env(ROUTED_REPAIR_ROUNDS) 0 $::env(ROUTED_HOLD_MARGIN) $hold_options \
-    broken_limits "data nets over the slew aim and taps off the port registers' mean" mend_limits
+    broken_limits "data nets over the slew aim, taps before the fast window and taps off the port registers' mean" mend_limits
 
 # Port buffers must still stand beside their pins.
 set block [ord::get_db_block]
