@@ -396,8 +396,9 @@ an H-tree that reaches a node in each column, where the column's channel meets
 the channel between the rows. A node is a pair of buffers too, one driving the
 clock pin of the partition above straight up the channel and one that of the
 partition below, so that no buffer of the plan drives two long wires. Every plan buffer is a ``BUFx24``
-or ``BUFx16f`` in SLVT, the only SLVT cells of the top, since SLVT is about 15%
-faster than LVT at the slow corner. Wires on M6 and M7 cost about 0.3 ps/um
+or ``BUFx16f`` in SLVT, since SLVT is about 15% faster than LVT at the slow
+corner. The only other SLVT cells of the top are those of the late clock gates
+that the balance after routing brings forward (see below). Wires on M6 and M7 cost about 0.3 ps/um
 there, and each stage about 35 ps, so fewer, stronger stages serve better than
 short lines. The partition clock pins come at about 300 ps at the slow corner.
 
@@ -421,6 +422,14 @@ The balance runs first on a trial global route after the tree and again on
 the real global route, since the plan's long wires come out 20 to 50 ps slower
 on their routes than estimated from the placement.
 
+Delay buffers lose about half their delay at the fast corner, so the taps that
+reach the window through long chains of them come earlier there than the
+window allows. The repair after routing therefore keeps a window at the fast
+corner too, on the extraction: a tap whose earliest flop comes more than 80
+ps (early arrivals, about 91 ps of late ones) before the top's latest flop
+takes one more delay buffer, as long as its latest flop at the slow corner
+stays inside the slow window.
+
 The registers on port paths must also lie within 50 ps of their own mean at
 every corner. The taps of column 0 and the west band hang near the clock pin
 and reach the window through chains of ``BUFx2`` delay buffers, which lose
@@ -432,6 +441,17 @@ leaves the tap's worst offset no smaller is taken out again. This balance runs
 after the window's, and once more in the repair after routing on the
 extraction, because the estimates read the plan's long wires about 30 ps fast
 and so hide how early these taps are.
+
+After routing the balance also works from the late side. With the port
+buffers held at their pins, the data gates of the merge root and of column 3's
+request arbiter hang on the north end of column 3's spine and came about 49 ps
+after the mean. A tap more than 30 ps late is brought forward, one step at a
+time: the delay buffer ahead of it is taken out, its clock gate goes from RVT
+to LVT and then to SLVT, and the buffers of the gate's tree go to SLVT. Each
+step must lower the tap's offset without raising the largest offset of any
+tap, and must keep the tap's earliest flop inside the window. Once no step is
+left, the earliest tap takes a delay buffer, which moves the mean toward the
+late one.
 
 In ``test_mode`` the APB domain takes ``clk`` through the clock selection
 beside the west band. Its ``clk`` input has a tap of its own, delayed so that
@@ -503,8 +523,9 @@ synchronizer.
 
 Clock gates use the kit's ICG cell, with its test enable on ``scan_en``. The
 top's layout takes the size 4 cell for its fifteen gates, each of which drives
-128 to 143 flops. Cells are LVT and RVT. SLVT is used only for the buffers of
-the clock trees (the partition's tree and the top's plan), about 1.2% of a
+128 to 143 flops. Cells are LVT and RVT. SLVT is used only in the clock trees
+(the partition's tree, the top's plan, and at the top the clock gates that the
+balance after routing brings forward, with their trees), about 1.2% of a
 partition's cells and 0.3% of the top's, against the cap of 32%.
 
 RTL freeze
