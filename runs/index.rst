@@ -7,7 +7,7 @@ the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
 Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
-16, 19, 20, 22, 24, 25, 28, 29 and 30), and else the flow's final report. A commit with a ``+`` means
+16, 19, 20, 22, 24, 25, 28, 29, 30 and 32c), and else the flow's final report. A commit with a ``+`` means
 changes on top of it that a later commit took in or dropped.
 
 .. list-table::
@@ -454,6 +454,17 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 25,819
      - 
+   * - 32c
+     - dtuq
+     - 62e25ef
+     - whole sign-off run
+     - +32.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 26,257
+     - 4,421
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
@@ -462,4 +473,5 @@ Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`011_pair_routed_hold`, :doc:`012_top_grid_and_ports`,
 :doc:`013_top_clock_structure`, :doc:`014_pair_eco`, :doc:`015_release`,
 :doc:`016_port_registers`, :doc:`017_release_1_1`, :doc:`018_release_1_2`,
-:doc:`019_port_buffers_again`, :doc:`020_surviving_mutants`.
+:doc:`019_port_buffers_again`, :doc:`020_surviving_mutants`,
+:doc:`021_port_buffers_held`.
