@@ -109,7 +109,7 @@ export CLOCK_SPREAD       = 90
 export PORT_SPREAD        = 30
 # The repair after routing keeps the window at the fast corner too, on early
 # arrivals, which spread less than the late arrivals that the 100 ps skew
-# limit is read on: on try 1 of record 021, 90.6 ps of early spread read
+# limit is read on: on run 32b (record 021), 90.6 ps of early spread read
 # 103.1 ps late (1.14 times). A window of FAST_CLOCK_SPREAD (ps) is about
 # 91 ps late.
 export FAST_CLOCK_SPREAD  = 80

@@ -131,10 +131,11 @@ set_max_transition [expr {0.9 * $::env(ROUTED_MAX_SLEW)}] [current_design]
 # which read the trunk lines about 30 ps faster than their extraction (run
 # 24, clock_east and clock_base_3), so the taps whose port registers lie
 # more than PORT_SPREAD from their mean are found again here on the
-# extraction. Here the balance works from both sides: a late tap, such as a
-# clock gate's whose registers the placement spread toward the ports, is
-# brought forward, since delaying every other tap toward it would take most
-# of the window. A tap that no move helped in an earlier round counts no more.
+# extraction. Here the balance works from both sides: a late tap, such as
+# the two clock-gate taps at the north end of column 3's spine in run 32, is
+# brought forward, since a delay buffer on another tap moves the mean only by
+# that tap's share of the port registers. A tap that no move helped in an
+# earlier round counts no more.
 set ::port_taps_settled {}
 
 # The window is kept at the fast corner too, where the sign-off extraction
