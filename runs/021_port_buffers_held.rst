@@ -183,19 +183,22 @@ SLVT cells in the top, against 89 plan buffers). The
 routed picture of run 32c is ``doc/images/dtuq_routed_port_buffers.png``.
 
 The whole sign-off run on run 32c (``signoff run signoff/dtuq.toml -D
-top_build=build/dtuq_try2 -j 4 --out build/signoff/dtuq.whole``) passed every
-check that had ended when this record was written, among them LVS, IR,
-routing, equivalence, the bench and the gate simulations::
+top_build=build/dtuq_try2 -j 4 --out build/signoff/dtuq.whole``) passed 29
+checks, DRC, LVS, IR and levels among them, and failed only the record check,
+because the wire length moved by more than its tolerance from the figure that
+run 31 recorded in ``runs/signoff.csv``::
 
-    PASS  lvs          7 of 7 items passed, 507 s
-    PASS  ir           2 of 2 items passed, 769 s
-    PASS  gatesim      20 of 20 items passed, 820 s
+    PASS  drc          3 of 3 items passed, 4049 s
+    FAIL  record       20 of 21 items passed, 0 s
+            fail wire_length_um: 1.161e+06, recorded as 1.2249e+06 (within 2.45e+04)
+    SIGNOFF FAIL dtuq (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
-Its DRC, mutants, levels, goals, faults and record checks were still running,
-and have no verdict here.
+The recorded figures must be renewed by a run with ``--record`` before a
+release; that was not done here.
 
-The project's own checks on run 32c, with that run's parasitics, all pass
-except the IR-drop share, which needs the whole run's report and was not run:
+The project's own checks on run 32c, with that run's parasitics, all pass.
+The IR-drop share reads 1.298% at the top and 1.826% for both levels, against
+3%:
 
 .. list-table::
    :header-rows: 1

@@ -457,7 +457,7 @@ changes on top of it that a later commit took in or dropped.
    * - 32c
      - dtuq
      - 62e25ef
-     - whole sign-off run
+     - whole sign-off run (record check failed)
      - +32.7
      - 0
      - +5.4
