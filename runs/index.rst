@@ -7,7 +7,7 @@ the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
 Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
-16, 19, 20, 22, 24, 25, 28, 29, 30, 31 and 33), and else the flow's final report. A commit with a ``+`` means
+16, 19, 20, 22, 24, 25, 28 to 31, 32c and 33), and else the flow's final report. A commit with a ``+`` means
 changes on top of it that a later commit took in or dropped.
 
 .. list-table::
@@ -454,6 +454,17 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 25,819
      - 
+   * - 32c
+     - dtuq
+     - 62e25ef
+     - whole sign-off run (record check failed)
+     - +32.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 26,257
+     - 4,421
    * - 33
      - dtuq_pair
      - 3054e1f
@@ -507,4 +518,4 @@ Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`013_top_clock_structure`, :doc:`014_pair_eco`, :doc:`015_release`,
 :doc:`016_port_registers`, :doc:`017_release_1_1`, :doc:`018_release_1_2`,
 :doc:`019_port_buffers_again`, :doc:`020_surviving_mutants`,
-:doc:`022_release_run_33`.
+:doc:`021_port_buffers_held`, :doc:`022_release_run_33`.

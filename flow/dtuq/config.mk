@@ -66,6 +66,11 @@ export PLACE_DENSITY        = 0.55
 # it is done; repair_design then buffers the placed netlist.
 export GPL_KEEP_OVERFLOW     = 0
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/open_regions.tcl
+# Each port buffer is placed beside its pin before the repair buffers the
+# placed netlist, so that the wire to the logic is an inside net. The repair
+# after routing fails if one lies farther than PORT_BUFFER_REACH (um).
+export PRE_RESIZE_TCL        = $(DESIGN_DIR)/port_buffers.tcl
+export PORT_BUFFER_REACH     = 10
 
 # placement repair, at the slow corner with both corners loaded
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/dont_use.tcl
@@ -95,11 +100,19 @@ export CLOCK_SPREAD       = 90
 # The port registers must lie within 50 ps of their mean at every corner.
 # balance.tcl also delays each tap whose port registers come more than
 # PORT_SPREAD (ps) before that mean, late at the slow corner or early at the
-# fast one: on the estimates before routing, and again on the extraction in
-# the repair after routing, where the estimates' error on the plan's long
-# wires is gone. The rest of the 50 ps is left to the last ECO routes and to
-# the late arrival at the fast corner, which the flow does not read.
+# fast one, on the estimates before routing. On the extraction in the repair
+# after routing, where the estimates' error on the plan's long wires is gone,
+# it also brings forward each tap whose port registers come more than
+# PORT_SPREAD after the mean. The rest of the 50 ps is left to the last ECO
+# routes and to the late arrival at the fast corner, which the flow does not
+# read.
 export PORT_SPREAD        = 30
+# The repair after routing keeps the window at the fast corner too, on early
+# arrivals, which spread less than the late arrivals that the 100 ps skew
+# limit is read on: on run 32b (record 021), 90.6 ps of early spread read
+# 103.1 ps late (1.14 times). A window of FAST_CLOCK_SPREAD (ps) is about
+# 91 ps late.
+export FAST_CLOCK_SPREAD  = 80
 
 # The stock repair runs before the budgets follow the tree, so it is skipped
 # and post_cts.tcl balances, reads the SDC again and repairs. SDC_FILE is
