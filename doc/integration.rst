@@ -42,7 +42,7 @@ decoder balance their trees to the same root. The table gives the clock
 arrival at the registers behind each port group, measured from the ``clk``
 pin on the flat routed design with sign-off's parasitics.
 
-The arrivals are those of run 29, from the project's flat clock check
+The arrivals are those of run 34, from the project's flat clock check
 (``make own-clock-dtuq``), in ps as earliest / mean / latest. The changed
 state has the same top layout and gives the same figures.
 
@@ -56,45 +56,45 @@ state has the same top layout and gives the same figures.
      - Fast corner (FF)
    * - Tones in (``tone_*``)
      - 576
-     - 499.0 / 506.5 / 515.0
-     - 322.4 / 339.5 / 359.4
+     - 484.5 / 495.7 / 503.7
+     - 318.7 / 336.3 / 359.6
    * - ``tone_ready``
      - 8
-     - 500.0 / 506.4 / 514.1
-     - 322.4 / 339.2 / 358.8
+     - 484.5 / 495.2 / 502.2
+     - 318.7 / 335.6 / 358.6
    * - RS request out (``rs_req_*``)
      - 135
-     - 501.5 / 518.4 / 527.1
-     - 347.4 / 353.4 / 377.6
+     - 495.8 / 497.5 / 509.0
+     - 340.5 / 342.0 / 361.5
    * - ``rs_req_credit``
      - 1
-     - 501.6
-     - 347.8
+     - 503.7
+     - 350.1
    * - RS return in (``rs_ret_*``)
      - 145
-     - 439.8 / 532.1 / 534.3
-     - 322.3 / 375.3 / 379.4
+     - 417.8 / 509.4 / 511.7
+     - 302.8 / 355.5 / 362.5
    * - ``rs_ret_credit``
      - 16
-     - 501.8 / 514.7 / 528.7
-     - 346.9 / 363.0 / 379.2
+     - 504.4 / 506.3 / 509.4
+     - 348.8 / 355.6 / 362.3
    * - DTU output (``dtu_out_*``)
      - 143
-     - 526.1 / 536.0 / 538.5
-     - 376.5 / 384.6 / 386.9
+     - 506.8 / 511.0 / 512.4
+     - 359.1 / 377.1 / 380.1
    * - OLR in (``olr_*``)
      - 94
-     - 522.7 / 533.2 / 537.9
-     - 317.1 / 319.8 / 328.2
+     - 510.8 / 528.5 / 535.1
+     - 316.6 / 319.4 / 328.2
    * - ``olr_ready``
      - 1
-     - 528.6
-     - 328.0
+     - 529.5
+     - 328.2
 
-Over all of ``clk``'s registers and SRAMs the latest arrival is 551.2 ps at
-the slow corner (395.3 ps fast), of which at most 244.4 ps lies inside a
-partition, and the spread is 80.5 ps (88.4 ps fast). ``pclk`` reaches the
-APB registers at about 376 ps (SS) and 239 ps (FF), as sign-off's mean
+Over all of ``clk``'s registers and SRAMs the latest arrival is 551.4 ps at
+the slow corner (402.7 ps fast), of which at most 241.2 ps lies inside a
+partition, and the spread is 66.9 ps (86.2 ps fast). ``pclk`` reaches the
+APB registers at about 395 ps (SS) and 229 ps (FF), as sign-off's mean
 arrival gives it.
 
 Port budgets
@@ -139,20 +139,20 @@ top's figure counts the partitions' own power, taken from their sign-off run
 
    * - Level
      - Share
-     - Frozen (run 29)
-     - Changed (run 30)
+     - Frozen (run 34)
+     - Changed (run 34)
    * - Partition
      - 1%
      - 0.53%
      - 0.53%
    * - Top, VDD / VSS
      - 2%
-     - 1.25% / 1.22%
-     - 1.25% / 1.22%
+     - 1.25% / 1.30%
+     - 1.25% / 1.30%
    * - Together, worse rail
      - 3%
-     - 1.77%
-     - 1.78%
+     - 1.83%
+     - 1.83%
 
 Scan
 ----
@@ -220,7 +220,8 @@ What is not signed off
 ----------------------
 
 The frozen state is signed off at both levels: both whole runs give SIGNOFF
-PASS, and so do the release bars (run 29). In the changed state the partition
+PASS (run 34). The release bars pass on the partition's files of run 34 and
+passed on both levels in run 29. In the changed state the partition
 gives SIGNOFF PASS, and the top passes every check that sign-off ran on it,
 DRC included, but stays SIGNOFF OPEN, because sign-off refuses its frozen
 comparison for a layout that equals the frozen top's and so measures no cells

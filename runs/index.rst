@@ -7,7 +7,7 @@ the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
 Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
-16, 19, 20, 22, 24, 25, 28 to 31, 32c and 33), and else the flow's final report. A commit with a ``+`` means
+16, 19, 20, 22, 24, 25, 28 to 31, 32c, 33 and 34), and else the flow's final report. A commit with a ``+`` means
 changes on top of it that a later commit took in or dropped.
 
 .. list-table::
@@ -509,6 +509,50 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 25,819
      - 
+   * - 34
+     - dtuq_pair
+     - d6d257b
+     - make ci, make signoff and make handoff in one clean checkout
+     - +52.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 21,901
+     - 
+   * - 34
+     - dtuq
+     - d6d257b
+     - make ci, make signoff and make handoff in one clean checkout
+     - +32.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 26,257
+     - 
+   * - 34
+     - dtuq_pair ECO
+     - d6d257b
+     - make ci, make signoff and make handoff in one clean checkout
+     - +28.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 22,079
+     - 
+   * - 34
+     - dtuq ECO
+     - d6d257b
+     - make ci, make signoff and make handoff in one clean checkout
+     - +32.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 26,257
+     - 
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
@@ -518,4 +562,5 @@ Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`013_top_clock_structure`, :doc:`014_pair_eco`, :doc:`015_release`,
 :doc:`016_port_registers`, :doc:`017_release_1_1`, :doc:`018_release_1_2`,
 :doc:`019_port_buffers_again`, :doc:`020_surviving_mutants`,
-:doc:`021_port_buffers_held`, :doc:`022_release_run_33`.
+:doc:`021_port_buffers_held`, :doc:`022_release_run_33`,
+:doc:`023_release_run_34`.

@@ -5,38 +5,38 @@ dtuq,bench_cycles,41663
 dtuq,bench_release_cycles_per_dtu,64
 dtuq,bench_release_latency_cycles,10
 dtuq,bench_tone_stall_cycles,0
-dtuq,cell_area_um2,4347.06
+dtuq,cell_area_um2,4421.11
 dtuq,core_area_um2,234472
 dtuq,die_area_um2,238674
 dtuq,excepted_endpoints,938
 dtuq,exceptions,14
-dtuq,hold_slack_ns,0.009225
+dtuq,hold_slack_ns,0.00543
 dtuq,max_delays_ns,1
 dtuq,period_ns,1
-dtuq,power_mw,290.673
-dtuq,setup_slack_ns,0.018102
+dtuq,power_mw,290.722
+dtuq,setup_slack_ns,0.032693
 dtuq,synth_cells,12918
 dtuq,timed_endpoints,23392
-dtuq,wire_length_um,1.22487e+06
+dtuq,wire_length_um,1.16104e+06
 dtuq_eco,bench_burst_completion_cycles,7724
 dtuq_eco,bench_burst_cycles,2048
 dtuq_eco,bench_cycles,43218
 dtuq_eco,bench_release_cycles_per_dtu,64
 dtuq_eco,bench_release_latency_cycles,10
 dtuq_eco,bench_tone_stall_cycles,0
-dtuq_eco,cell_area_um2,4347.06
+dtuq_eco,cell_area_um2,4421.11
 dtuq_eco,core_area_um2,234472
 dtuq_eco,die_area_um2,238674
 dtuq_eco,excepted_endpoints,938
 dtuq_eco,exceptions,14
-dtuq_eco,hold_slack_ns,0.009165
+dtuq_eco,hold_slack_ns,0.00543
 dtuq_eco,max_delays_ns,1
 dtuq_eco,period_ns,1
-dtuq_eco,power_mw,290.902
-dtuq_eco,setup_slack_ns,0.018143
+dtuq_eco,power_mw,290.953
+dtuq_eco,setup_slack_ns,0.032735
 dtuq_eco,synth_cells,12918
 dtuq_eco,timed_endpoints,23392
-dtuq_eco,wire_length_um,1.22487e+06
+dtuq_eco,wire_length_um,1.16104e+06
 dtuq_pair,bench_burst_completion_cycles,7724
 dtuq_pair,bench_burst_cycles,2048
 dtuq_pair,bench_cycles,41663

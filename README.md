@@ -8,62 +8,61 @@ in order, retransmitted copies included, and hands them to the bonding layer.
 It is built as eight identical hardened partitions (`dtuq_pair`, two lines and
 five 256x128 SRAMs each) under a top level (`dtuq`).
 
-![The routed top of run 29: eight partitions in two rows, bus wires over the north row on M7](doc/images/dtuq_routed.png)
+![The routed top of run 34: eight partitions in two rows, bus wires over the north row on M7](doc/images/dtuq_routed.png)
 
 ## Status
 
-Release 1.1. The RTL is frozen (see the specification, section RTL freeze),
-and the late change (`DTUS_LATE` at status word 15) goes in as an ECO on the
-routed partition, so the subsystem is handed over in two states: frozen and
-changed. `make signoff` built and judged both states from one clean checkout
-of `ac04cab` (runs 29 and 30, [runs/017_release_1_1.rst](runs/017_release_1_1.rst)),
-and `make handoff` wrote the views of both.
-Runs 31 and 33 ([runs/018_release_1_2.rst](runs/018_release_1_2.rst),
-[runs/022_release_run_33.rst](runs/022_release_run_33.rst)) repeated
-`make ci`, `make signoff` and `make handoff` in one clean checkout each, of
-`e65873c` and of `3054e1f` (same design inputs as `ac04cab`; `3054e1f` adds
-the late counter's wrap test to the bench). All three steps ended with status
-0 both times, every verdict and figure below came out the same, and sign-off
-still refuses the changed top's frozen comparison.
+Release 1.3, from run 34 on `d6d257b`
+([runs/023_release_run_34.rst](runs/023_release_run_34.rst)). The RTL is
+frozen (see the specification, section RTL freeze), and the late change
+(`DTUS_LATE` at status word 15) goes in as an ECO on the routed partition, so
+the subsystem is handed over in two states: frozen and changed. In one clean
+checkout of `d6d257b`, `make ci`, `make signoff` (both levels of both states
+to GDS, sign-off and the own checks) and `make handoff` all ended with status
+0. Releases 1.1 and 1.2 were runs 29 to 31 on the same RTL
+([runs/017_release_1_1.rst](runs/017_release_1_1.rst),
+[runs/018_release_1_2.rst](runs/018_release_1_2.rst)), and run 33 repeated
+them on `3054e1f` ([runs/022_release_run_33.rst](runs/022_release_run_33.rst)).
+Release 1.3 holds the top's port buffers at their pins and balances the port
+registers' clock taps from both sides after routing
+([runs/021_port_buffers_held.rst](runs/021_port_buffers_held.rst)), and its
+bench checks the rows each line writes to its reorder SRAM.
 
 **The frozen state is signed off.** The partition and the top both give
-SIGNOFF PASS in their whole sign-off runs, every own check passes, and
-`signoff run --release` gives SIGNOFF PASS on both levels. The port-register skew that
-failed release 1.0 at the fast corner (54.7 ps) is 35.2 ps, since the taps of
-the port registers are balanced at both corners on the extraction after
-routing ([runs/016_port_registers.rst](runs/016_port_registers.rst)); the
-same change brought the flat skew at the fast corner from 112.6 to 88.4 ps.
+SIGNOFF PASS in their whole sign-off runs, and every own check passes.
+`signoff run --release` gives SIGNOFF PASS on the partition's files (run
+33's, byte for byte run 34's, with this bench). On run 34's top it had not
+ended when this file was written; it passed on the top of run 29.
 
 **The changed state passes every check that sign-off makes of it.** Its
 partition gives SIGNOFF PASS (178 cells added, none moved), and its top gives
 SIGNOFF OPEN: all 28 checks that ran pass, DRC included, and the only open
 items are the frozen comparison and its two goals, which sign-off refuses
 because the top's layout is the frozen top's (the `tool:` rows in
-`signoff/pending`; a byte comparison of the top's DEF and netlist stands in).
-`--release` passes on the changed partition and was not run on the changed
-top, since an open item bars it.
+`signoff/pending`, tried again on runs 31, 33 and 34; a byte comparison of the
+top's DEF and netlist stands in). `--release` passes on the changed partition
+and was not run on the changed top, since an open item bars it.
 
-The figures below come from that checkout at `ac04cab`, and run 33 at
-`3054e1f` gave each of them again. The bench figures and the bench tests for
-the surviving faults are from the commit of this file.
+The figures below come from run 34 at `d6d257b`.
 
-| Target | Limit | Frozen (run 29) | Changed (run 30) |
+| Target | Limit | Frozen (run 34) | Changed (run 34) |
 |---|---|---|---|
 | Partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open only on the frozen comparison and its two goals, which sign-off refuses for an unchanged top (tool) |
-| Release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top not run (open tool rows) |
+| Release bars (`--release`) | SIGNOFF PASS | partition SIGNOFF PASS; top not yet judged on run 34 (SIGNOFF PASS on run 29) | partition SIGNOFF PASS; top not run (open tool rows) |
 | Core clock, both modes, SS/TT/FF | 1.0 GHz | met at both levels | met at both levels |
 | Partition setup / hold (sign-off) | met | +52.4 ps / +9.6 ps | +28.0 ps / +7.7 ps |
-| Top setup / hold (sign-off) | met | +18.1 ps / +9.2 ps | +18.1 ps / +9.2 ps |
-| Flat timing, both netlists, both modes, slow and fast (own check) | met | setup +20.9 ps slow, hold +5.7 ps fast; all met | setup +21.1 ps slow, hold +5.9 ps fast (func) |
-| Insertion delay, pin to any flop or SRAM (own flat check, slow) | 600 ps | 551.2 ps | 551.2 ps |
-| Insertion inside a partition (own flat check, slow) | 350 ps | 244.4 ps | 244.9 ps |
-| Skew across the flat design (own check) | 100 ps | 80.5 ps slow; 88.4 ps fast | 80.2 ps slow; 88.4 ps fast |
-| Port-register skew (sign-off) | 50 ps | 19.3 / 27.6 / 35.2 ps at SS / TT / FF | 19.3 / 27.6 / 35.2 ps at SS / TT / FF |
-| Static IR drop (top includes the partitions' power) | 1% partition, 2% top, 3% in all | 0.53% partition; top 1.25% VDD, 1.22% VSS | 0.53%; top 1.25% VDD, 1.22% VSS |
-| Slew, capacitance, fanout (sign-off) | 320 ps, kit limits | none over at either level | none over at either level |
+| Top setup / hold (sign-off) | met | +32.7 ps / +5.4 ps | +32.7 ps / +5.4 ps |
+| Flat timing, both netlists, both modes, slow and fast (own check) | met | setup +2.9 ps slow (+35.5 ps between registers), hold +5.4 ps fast; all met | setup +3.8 ps slow, hold +5.4 ps fast (func) |
+| Insertion delay, pin to any flop or SRAM (own flat check, slow) | 600 ps | 551.4 ps | 551.4 ps |
+| Insertion inside a partition (own flat check, slow) | 350 ps | 241.2 ps | 241.7 ps |
+| Skew across the flat design (own check) | 100 ps | 66.9 ps slow; 86.2 ps fast | 66.9 ps slow; 86.2 ps fast |
+| Port-register skew (sign-off) | 50 ps | 26.4 / 19.9 / 31.7 ps at SS / TT / FF | 26.4 / 19.9 / 31.7 ps at SS / TT / FF |
+| Static IR drop (top includes the partitions' power) | 1% partition, 2% top, 3% in all | 0.53% partition; top 1.25% VDD, 1.30% VSS; 1.83% together | the same |
+| Slew, capacitance, fanout (sign-off) | 320 ps, kit limits | none over at either level (top's worst slew 287.8 ps) | none over at either level |
+| Top port buffers | at their pins | all 992 within 10 um of their pins (3.43 um after placement) | the same |
 | Partition cells | about 24,000 | 21,901 (24,667 with taps) | 22,079 (178 added, none moved) |
-| Top cells (specification, section Size) | about 26,000 as placed | 25,819 (sign-off's count), of which 5,281 hold buffers | the frozen top's |
+| Top cells (specification, section Size) | about 26,000 as placed | 26,257 (sign-off's count), of which 5,791 hold buffers | the frozen top's |
 | Scan chains | 8 per partition, 4 at the top, each level within 10% | 697 to 698 and 1,138 to 1,139 flops, all 68 shift | 700 to 703 and 1,138 to 1,139, all 68 shift |
 | SLVT share (flat) | at most 32% | 1.14% | 1.13% |
 | Die area | 22,862 um2 partition, 238,675 um2 top | 22,861 and 238,674 um2 | the same |
@@ -129,11 +128,19 @@ the surviving faults are from the commit of this file.
   a fault that no earlier run caught. Sign-off's gate simulations pass with
   the check at the partition, the top and the changed partition on run 33's
   netlists ([runs/020_surviving_mutants.rst](runs/020_surviving_mutants.rst)).
+- The top's port buffers held at their pins (all 992 within 10 um), with the
+  slew passes reading the `scan_en` and `test_mode` trees too, and the port
+  registers' taps balanced from both sides after routing, late clock-gate
+  taps brought forward and a window kept at the fast corner
+  ([runs/021_port_buffers_held.rst](runs/021_port_buffers_held.rst)). In
+  run 34 the top's setup went from +18.1 to +32.7 ps, the port-register skew
+  at FF from 35.2 to 31.7 ps and the flat skew from 80.5 to 66.9 ps slow and
+  88.4 to 86.2 ps fast.
 
 ### Open
 
 - `signoff/pending`: the changed top's frozen comparison and goals, which
-  sign-off (1.6d, tried again on runs 31 and 33) refuses for a top whose layout did not change;
+  sign-off (1.6d, tried again on runs 31, 33 and 34) refuses for a top whose layout did not change;
   a byte comparison of the top's DEF and netlist stands in
   (`make own-frozen-dtuq_eco`).
 - One of sign-off's mutants survives the bench at the top (29 of 30 caught in
@@ -149,13 +156,14 @@ the surviving faults are from the commit of this file.
   port registers' taps less early than they are; the pass after routing
   mends it. Estimates that match the extraction would save that pass its
   delay buffers.
-- The port buffers of the top stand where the stock placement puts them.
-  Holding them at their pins was tried again on the balanced port registers
-  (run 32, [runs/019_port_buffers_again.rst](runs/019_port_buffers_again.rst)).
-  Setup improved to +44.8 ps, but the tap of column 3's data gate came late,
-  with a port-register skew of 51.9 ps at FF against 50, and two pins were at
-  326 ps of slew against 320. The change was not kept. Runs 24 to 31 have no
-  slew miss.
+- The flat functional setup margin is +2.9 ps (run 34), on `scan_in[58]`
+  into the scan input of partition 7's first chain flop: the port buffer now
+  stands at its pin, and the wire to the partition runs through four slew
+  buffers. Only the scan flop's scan-input arc, which functional mode leaves
+  timed, makes it a path. The worst path between registers has +35.5 ps. The
+  scan pins' places were not revisited.
+- The top's hold margin at sign-off fell from +9.2 to +5.4 ps with the port
+  buffers at their pins (run 34), and the top has 510 more hold buffers.
 
 ## Layout of the repository
 
