@@ -220,8 +220,7 @@ What is not signed off
 ----------------------
 
 The frozen state is signed off at both levels: both whole runs give SIGNOFF
-PASS (run 34). The release bars pass on the partition's files of run 34 and
-passed on both levels in run 29. In the changed state the partition
+PASS (run 34), and so do the release bars. In the changed state the partition
 gives SIGNOFF PASS, and the top passes every check that sign-off ran on it,
 DRC included, but stays SIGNOFF OPEN, because sign-off refuses its frozen
 comparison for a layout that equals the frozen top's and so measures no cells

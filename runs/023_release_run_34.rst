@@ -105,11 +105,23 @@ The changed top's frozen comparison is still refused::
     OPEN  frozen       0 of 1 items passed
             error run: frozen.start is the final layout itself
 
+Release bars
+------------
+
+``signoff run signoff/dtuq.toml --release -j 12`` on run 34's files, after the
+run (02:20 to 02:46)::
+
+    SIGNOFF PASS dtuq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's release bars were run on run 33's partition files, which
+equal run 34's, with the bench of ``cd72311`` (the row check), in a scratch
+clone at ``-j 4``::
+
+    SIGNOFF PASS dtuq_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dtuq_pair_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run
 -------
 
-* ``signoff run --release`` on the top of run 34. The partition's release
-  bars were run on run 33's partition files, which equal run 34's, with the
-  bench of ``cd72311`` (the row check): SIGNOFF PASS on ``dtuq_pair`` (29
-  passed) and on ``dtuq_pair_eco`` (30 passed).
+* ``--release`` on the changed top, which its open tool rows bar.
 * The changed top's frozen comparison, which sign-off refuses.

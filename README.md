@@ -30,9 +30,9 @@ bench checks the rows each line writes to its reorder SRAM.
 
 **The frozen state is signed off.** The partition and the top both give
 SIGNOFF PASS in their whole sign-off runs, and every own check passes.
-`signoff run --release` gives SIGNOFF PASS on the partition's files (run
-33's, byte for byte run 34's, with this bench). On run 34's top it had not
-ended when this file was written; it passed on the top of run 29.
+`signoff run --release` gives SIGNOFF PASS on both levels: on run 34's top
+(30 passed) and on the partition's files of run 33, which are run 34's byte
+for byte, with this bench (29 passed).
 
 **The changed state passes every check that sign-off makes of it.** Its
 partition gives SIGNOFF PASS (178 cells added, none moved), and its top gives
@@ -49,7 +49,7 @@ The figures below come from run 34 at `d6d257b`.
 |---|---|---|---|
 | Partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open only on the frozen comparison and its two goals, which sign-off refuses for an unchanged top (tool) |
-| Release bars (`--release`) | SIGNOFF PASS | partition SIGNOFF PASS; top not yet judged on run 34 (SIGNOFF PASS on run 29) | partition SIGNOFF PASS; top not run (open tool rows) |
+| Release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top not run (open tool rows) |
 | Core clock, both modes, SS/TT/FF | 1.0 GHz | met at both levels | met at both levels |
 | Partition setup / hold (sign-off) | met | +52.4 ps / +9.6 ps | +28.0 ps / +7.7 ps |
 | Top setup / hold (sign-off) | met | +32.7 ps / +5.4 ps | +32.7 ps / +5.4 ps |
