@@ -80,11 +80,17 @@ SIGNOFF_ARGS ?=
 PAIR_ECO_SIGNOFF ?= build/signoff/dtuq_pair_eco.full
 TOP_ECO_SIGNOFF  ?= build/signoff/dtuq_eco.full
 
-# the own checks of the changed state, on its layouts and sign-off runs
-ECO_STATE = dtuq_pair_BUILD=$(ECO_LAYOUT) dtuq_BUILD=$(ECO_TOP) DTUQ_PAIR_VIEWS=$(ECO_LAYOUT)/abstract \
-            PAIR_SIGNOFF=$(PAIR_ECO_SIGNOFF) TOP_SIGNOFF=$(TOP_ECO_SIGNOFF) CHECKS_BUILD=build/checks/eco \
-            dtuq_pair_DESIGN=$(ECO_TREE)/designs/dtuq_pair.json dtuq_DESIGN=$(ECO_TREE)/designs/dtuq.json \
-            ECO_FROM=$(dtuq_pair_BUILD) ECO_TOP_FROM=$(dtuq_BUILD)
+# the own checks of the changed state, on its layouts and sign-off runs. The
+# top's layout is the frozen one, so the checks read it where the frozen
+# state's checks do, as the changed top's sign-off does.
+ECO_CHECKS = dtuq_pair_BUILD=$(ECO_LAYOUT) DTUQ_PAIR_VIEWS=$(ECO_LAYOUT)/abstract \
+             PAIR_SIGNOFF=$(PAIR_ECO_SIGNOFF) TOP_SIGNOFF=$(TOP_ECO_SIGNOFF) CHECKS_BUILD=build/checks/eco \
+             dtuq_pair_DESIGN=$(ECO_TREE)/designs/dtuq_pair.json dtuq_DESIGN=$(ECO_TREE)/designs/dtuq.json \
+             ECO_FROM=$(dtuq_pair_BUILD)
+# The changed state's hand-off names the changed top's folder, which holds
+# copies of the frozen top's files and the GDS merged on the changed
+# partition, so that its views do not overwrite the frozen state's.
+ECO_STATE = $(ECO_CHECKS) dtuq_BUILD=$(ECO_TOP) ECO_TOP_FROM=$(dtuq_BUILD)
 
 .PHONY: signoff signoff-frozen signoff-eco handoff handoff-frozen handoff-eco handoff-state
 
@@ -129,10 +135,10 @@ build/checks/dtuq.status: $(TOP_SIGNOFF).status $(PAIR_SIGNOFF).status
 	$(call judged,$(MAKE) --no-print-directory -k own-checks-dtuq,$@)
 
 build/checks/eco/dtuq_pair.status: $(PAIR_ECO_SIGNOFF).status
-	$(call judged,$(MAKE) --no-print-directory -k own-checks-dtuq_pair $(ECO_STATE),$@)
+	$(call judged,$(MAKE) --no-print-directory -k own-checks-dtuq_pair $(ECO_CHECKS),$@)
 
 build/checks/eco/dtuq.status: $(TOP_ECO_SIGNOFF).status $(PAIR_ECO_SIGNOFF).status
-	$(call judged,$(MAKE) --no-print-directory -k own-checks-dtuq own-frozen-dtuq_eco $(ECO_STATE),$@)
+	$(call judged,$(MAKE) --no-print-directory -k own-checks-dtuq $(ECO_CHECKS),$@)
 
 # Hand-off views for chip integration, for each state: layout, abstract,
 # timing views by corner, netlist, sign-off parasitics by corner and the

@@ -180,7 +180,8 @@ and hold loses 3.8 ps. The fast-window buffers delay the OLR slice's tap,
 which launches the worst setup path, so run 32c gives back 26.9 ps of run
 32b's setup. Two clock gates and the five buffers of one gate's tree are now SLVT (96
 SLVT cells in the top, against 89 plan buffers). The
-routed picture of run 32c is ``doc/images/dtuq_routed_port_buffers.png``.
+routed picture of run 32c came out byte for byte as run 34's,
+``doc/images/dtuq_routed.png``, which is kept in its place.
 
 The whole sign-off run on run 32c (``signoff run signoff/dtuq.toml -D
 top_build=build/dtuq_try2 -j 4 --out build/signoff/dtuq.whole``) passed 29

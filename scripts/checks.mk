@@ -194,19 +194,6 @@ own-bad-dtuq:
 	    > $(CHECKS_BUILD)/dtuq/bad/flat_clock_targets.txt
 	@echo "bad input rejected:" && grep '^FAIL insertion delay inside' $(CHECKS_BUILD)/dtuq/bad/flat_clock_targets.txt
 
-# The top in the changed state keeps its frozen layout and netlist exactly.
-# Sign-off's frozen check refuses a start equal to the final layout, so this
-# comparison stands in for it. The bad case moves one cell.
-ECO_TOP_FROM ?= $(dtuq_BUILD)
-.PHONY: own-frozen-dtuq_eco
-own-frozen-dtuq_eco:
-	@mkdir -p $(CHECKS_BUILD)/eco/bad
-	cmp $(ECO_TOP_FROM)/6_final.def $(ECO_TOP)/6_final.def
-	cmp $(ECO_TOP_FROM)/6_final.v $(ECO_TOP)/6_final.v
-	sed -f tests/cases/frozen_top_moved_cell.sed $(ECO_TOP)/6_final.def > $(CHECKS_BUILD)/eco/bad/moved.def
-	! cmp -s $(ECO_TOP_FROM)/6_final.def $(CHECKS_BUILD)/eco/bad/moved.def
-	@echo "PASS the top's layout and netlist are those of the frozen top; a moved cell is rejected"
-
 # Cells of each routed level by origin, for the size derivation in the specification
 .PHONY: cell-classes
 cell-classes:

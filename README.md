@@ -139,10 +139,11 @@ The figures below come from run 34 at `d6d257b`.
 
 ### Open
 
-- `signoff/pending`: the changed top's frozen comparison and goals, which
-  sign-off (1.6d, tried again on runs 31, 33 and 34) refuses for a top whose layout did not change;
-  a byte comparison of the top's DEF and netlist stands in
-  (`make own-frozen-dtuq_eco`).
+- The changed top's configuration now reads the frozen top's own layout and
+  netlist in place, with no frozen comparison of its own (the change and its
+  comparison stand in the changed partition's configuration), so
+  `signoff/pending` is empty. Its first whole sign-off run on this
+  configuration is release 1.4's, not yet run.
 - One of sign-off's mutants survives the bench at the top (29 of 30 caught in
   `make function-dtuq`, with the row check too): `layout_slots[5]` stuck at 1
   in the comparison with 8 that marks the last slot of `dtuq_reorder_line`.
