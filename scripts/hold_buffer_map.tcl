@@ -1,4 +1,5 @@
 # Hold buffers of a routed top by interface, with the clock arrivals they cover
+# and the padding each end needs
 
 proc fail {text} {
     puts "FAIL $text"
@@ -12,6 +13,8 @@ foreach name {MAP_LIBS MAP_NETLISTS MAP_TOP MAP_SPEF MAP_SDC MAP_CORNER} {
 }
 set corner $::env(MAP_CORNER)
 set prefix [expr {[info exists ::env(MAP_PREFIX)] ? $::env(MAP_PREFIX) : "hold"}]
+set mode [expr {[info exists ::env(MAP_MODE)] ? $::env(MAP_MODE) : "func"}]
+source [file join [file dirname [file normalize [info script]]] hold_path.tcl]
 
 # design
 if {[catch {
@@ -87,100 +90,111 @@ proc mean {values} {
     expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# Worst hold path of every end behind a hold buffer. Each buffer counts once,
-# for the first path that passes it; a buffer on no end's worst path is listed
-# apart.
+# Worst hold path of every end behind a hold buffer, with its figures
 set pins [get_pins -quiet $prefix*/Y]
 if {![llength $pins]} {
     fail "no cells named $prefix*"
 }
-set ends [find_timing_paths -path_delay min -through $pins -group_path_count 100000 \
-              -endpoint_path_count 1 -unique_paths_to_endpoint]
-if {![llength $ends]} {
-    fail "no hold path passes a buffer named $prefix*"
+proc worst_paths {pins} {
+    set paths {}
+    foreach end [find_timing_paths -path_delay min -through $pins -group_path_count 100000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[$end is_check] || [$end is_output_delay]} {
+            lappend paths [list [get_full_name [$end pin]] [hold_path $end]]
+        }
+    }
+    lmap row $paths { list [lindex $row 0] [hold_figures [lindex $row 1] $::prefix] }
 }
 
-# The path ends go stale once another timing query runs, so everything is
-# read off them first and the ports are looked up after.
-set rows {}
-foreach end $ends {
-    if {![$end is_check]} continue
-    set points [get_property $end points]
-    set objects [lmap point $points { get_property $point pin }]
-    set launch [get_property [lindex $points 0] arrival]
-    set capture [sta::time_sta_ui [$end target_clk_delay]]
-    set required [sta::time_sta_ui [$end data_required_time]]
-    set margin [sta::time_sta_ui [$end margin]]
-    set edge [sta::time_sta_ui [[$end target_clk_edge] time]]
-    set slack [sta::time_sta_ui [$end slack]]
-    lappend rows [list $objects [get_full_name [$end pin]] $launch $capture $required $margin $edge $slack]
-}
-
-set counted [dict create]
-set figures [dict create]
-set pairs [dict create]
-foreach row $rows {
-    lassign $row objects finish launch capture required margin edge slack
+# Interface of a path, from its start, its end and the partition port it
+# crosses first
+proc path_class {finish figures} {
+    set objects [dict get $figures pins]
     set start [get_full_name [lindex $objects 0]]
-
-    # partition port crossed, and the hold buffers on the path
     set port ""
     set direction ""
     set inside [regexp {^u_pair\d/} $start]
-    set buffers {}
     foreach pin $objects {
-        set name [get_full_name $pin]
-        set now [regexp {^u_pair\d/} $name]
-        if {$now != $inside && $port eq ""} {
+        set now [regexp {^u_pair\d/} [get_full_name $pin]]
+        if {$now != $inside} {
             set port [partition_port [expr {$now ? $previous : $pin}]]
             set direction [expr {$now ? "in" : "out"}]
+            break
         }
-        set inside $now
         set previous $pin
-        if {[string match "$prefix*/Y" $name] && ![dict exists $counted [file dirname $name]]} {
-            lappend buffers [file dirname $name]
-        }
     }
-    set class [interface $start $finish $port $direction]
-    foreach buffer $buffers {
-        dict set counted $buffer $class
-    }
-
-    # The path starts at the launching register's clock pin, or at a port.
-    # The pessimism removed is what the required time lacks, with the 8 ps
-    # hold uncertainty of the functional constraints.
-    set common [expr {$edge + $capture + $margin + 8.0 - $required}]
-    dict lappend figures $class [list $launch $capture [expr {$capture - $launch - $common}] $common \
-                                     $slack [llength $buffers]]
-    if {$class eq "top to top"} {
-        regexp {^\\?([A-Za-z0-9_]+)} $start -> from
-        regexp {^\\?([A-Za-z0-9_]+)} $finish -> to
-        dict incr pairs "$from -> $to" [llength $buffers]
-    }
+    interface $start $finish $port $direction
 }
 
-# Launch and capture are the clock arrivals at both ends in ps (a port's is its
-# input delay), skew is capture less launch less the common pessimism removed.
-puts [format "%-26s %7s %6s %8s %8s %8s %8s %8s" interface buffers paths launch capture skew common slack]
-set total 0
+# Each buffer counts once, for the first path that passes it. A buffer on no
+# end's worst path then counts for the worst path through the buffers still
+# left, and so on, so that every buffer that pads some end has a class. Only
+# the first round's paths, each end's worst, give the floors.
+set out ""
+if {[info exists ::env(MAP_OUT)]} {
+    set out [open $::env(MAP_OUT) w]
+    puts $out [join [concat {mode corner class round end new_buffers path_buffers} $hold_columns] \t]
+}
+set counted [dict create]
+set figures [dict create]
+set left $pins
+for {set round 1} {$round <= 4 && [llength $left]} {incr round} {
+    set rows [worst_paths $left]
+    if {$round == 1 && ![llength $rows]} {
+        fail "no hold path passes a buffer named $prefix*"
+    }
+    set added 0
+    foreach row $rows {
+        lassign $row finish path
+        set class [path_class $finish $path]
+        set new {}
+        foreach buffer [dict get $path buffers] {
+            if {![dict exists $counted $buffer]} {
+                dict set counted $buffer $class
+                lappend new $buffer
+            }
+        }
+        incr added [llength $new]
+        if {$round == 1} {
+            dict lappend figures $class [list [dict get $path launch] [dict get $path capture] \
+                                             [dict get $path common] [dict get $path slack]]
+        }
+        if {$out ne "" && ($round == 1 || [llength $new])} {
+            puts $out [join [concat [list $mode $corner $class $round $finish [join $new ,] \
+                                         [join [dict get $path buffers] ,]] [hold_row $path]] \t]
+        }
+    }
+    puts "round $round: [llength $rows] ends, $added buffers"
+    if {!$added} break
+    set still {}
+    foreach pin $left {
+        if {![dict exists $counted [file dirname [get_full_name $pin]]]} {
+            lappend still $pin
+        }
+    }
+    set left $still
+}
+if {$out ne ""} {
+    close $out
+}
+
+# Launch and capture are the clock arrivals at both ends of each end's worst
+# path in ps (a port's is its input delay at the registers' mean arrival),
+# and skew is capture less launch less the common pessimism removed.
+set buffers [dict create]
+dict for {buffer class} $counted {
+    dict incr buffers $class
+}
+puts [format "%-26s %7s %6s %8s %8s %8s %8s %8s" interface buffers ends launch capture skew common slack]
 dict for {class rows} $figures {
-    set count 0
-    foreach column {0 1 2 3 4} {
+    foreach column {0 1 2 3} {
         set values($column) [lmap row $rows { lindex $row $column }]
     }
-    foreach row $rows {
-        incr count [lindex $row 5]
-    }
-    incr total $count
-    puts [format "%-26s %7d %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $class $count [llength $rows] \
-              [mean $values(0)] [mean $values(1)] [mean $values(2)] [mean $values(3)] \
-              [tcl::mathfunc::min {*}$values(4)]]
-    puts [format "RANGE %s: skew %.1f to %.1f ps" $class \
-              [tcl::mathfunc::min {*}$values(2)] [tcl::mathfunc::max {*}$values(2)]]
+    set skews [lmap row $rows { expr {[lindex $row 1] - [lindex $row 0] - [lindex $row 2]} }]
+    puts [format "%-26s %7d %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $class \
+              [expr {[dict exists $buffers $class] ? [dict get $buffers $class] : 0}] [llength $rows] \
+              [mean $values(0)] [mean $values(1)] [mean $skews] [mean $values(2)] \
+              [tcl::mathfunc::min {*}$values(3)]]
 }
-set missing [expr {[llength $pins] - $total}]
-puts [format "%-26s %7d" "on no end's worst path" $missing]
-foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $pairs] 0 15] {
-    puts "TOP $pair: $count"
-}
+puts [format "%-26s %7d" "on no path" [expr {[llength $pins] - [dict size $counted]}]]
 puts "FIGURE hold_buffers_$corner [llength $pins]"

@@ -20,16 +20,21 @@ def end_class(row):
         if start == "flop" and kind == "d":
             return "flop to D, buffers and inverters only"
         return "logic to D"
+    if kind in ("output", "logic_output"):
+        return "port output"
     return "other"
 
 
 def clock_relation(row):
-    if row["same_leaf"] == "1":
+    if int(row["launch_depth"]) == 0:
+        return "port, no clock path"
+    shared = int(row["shared"])
+    if shared == int(row["launch_depth"]) == int(row["capture_depth"]):
         return "same leaf"
-    if row["same_gate"] == "1":
+    launch_gated = row["launch_gated"] == "1"
+    capture_gated = row["capture_gated"] == "1"
+    if row["common_gated"] == "1" and not launch_gated and not capture_gated:
         return "same clock gate, other leaf"
-    launch_gated = row["launch_gate"] != "free"
-    capture_gated = row["capture_gate"] != "free"
     if launch_gated and capture_gated:
         return "gated, other gates"
     if capture_gated:
@@ -66,16 +71,16 @@ def main():
         print(f"{kind:40} {count:8} {ends[kind]:6}")
     print(f"{'total':40} {total:8} {sum(ends.values()):6}")
 
-    hops = [row for row in rows if int(row["buffers"]) and end_class(row) == "scan shift" and row["launch_ps"]]
+    hops = [row for row in rows if int(row["buffers"]) and end_class(row) == "scan shift" and row["launch"]]
     if hops:
         print()
-        print("padded scan shift hops: capture clock minus launch clock at the fast corner")
+        print("padded scan shift hops: capture clock minus launch clock")
         relation = collections.Counter(clock_relation(row) for row in hops)
         for name, count in relation.most_common():
             print(f"  {name:38} {count:6}")
         spread = collections.Counter()
         for row in hops:
-            difference = float(row["capture_ps"]) - float(row["launch_ps"])
+            difference = float(row["capture"]) - float(row["launch"])
             spread[int(difference // 5) * 5] += 1
         for low in sorted(spread):
             print(f"  {low:+4d} to {low + 5:+4d} ps {spread[low]:22}")

@@ -1,4 +1,4 @@
-# Hold buffers of a routed partition by the end they pad, with the clock arrivals at both flops
+# Hold buffers of a routed partition by the end they pad, with the figures of its hold path
 
 proc fail {text} {
     puts "FAIL $text"
@@ -11,6 +11,7 @@ foreach name {CAUSE_LIBS CAUSE_NETLIST CAUSE_TOP CAUSE_SPEF CAUSE_SDC CAUSE_OUT}
     }
 }
 set prefix [expr {[info exists ::env(CAUSE_PREFIX)] ? $::env(CAUSE_PREFIX) : "hold"}]
+source [file join [file dirname [file normalize [info script]]] hold_path.tcl]
 
 # design
 if {[catch {
@@ -54,10 +55,6 @@ proc load_pins {net} {
         }
     }
     return $loads
-}
-
-proc pin_net {inst name} {
-    get_nets -quiet -of_objects [get_pins [get_full_name $inst]/$name]
 }
 
 # the one output and first input of a buffer or inverter
@@ -111,34 +108,6 @@ proc start_kind {net} {
     return [list deep ""]
 }
 
-# Earliest clock arrival at a flop's or SRAM's clock pin
-proc clock_arrival {inst} {
-    set pin [get_pins -quiet [get_full_name $inst]/CLK]
-    if {$pin eq ""} {
-        set pin [get_pins [get_full_name $inst]/clk]
-    }
-    get_property $pin arrival_min_rise
-}
-
-# Clock leaf net and the clock gate above a flop, if any
-proc clock_place {flop} {
-    set net [pin_net $flop CLK]
-    set leaf [get_full_name $net]
-    set gate free
-    for {set depth 0} {$depth < 30} {incr depth} {
-        set pin [driver_pin $net]
-        if {$pin eq ""} break
-        set inst [get_cells -of_objects $pin]
-        if {[string match ICG* [ref $inst]]} {
-            set gate [get_full_name $inst]
-            break
-        }
-        set net [input_net $inst]
-        if {$net eq ""} break
-    }
-    list $leaf $gate
-}
-
 # The timing ends behind a pin, past buffers and inverters, each with the
 # cells passed on the way
 proc timing_ends {pin through} {
@@ -173,7 +142,7 @@ foreach cell $hold_cells {
 puts "hold cells: [llength $hold_cells], trees: [llength $heads]"
 
 set out [open $::env(CAUSE_OUT) w]
-puts $out [join {head buffers bufx4 end end_cell class start_kind start slack_ps launch_ps capture_ps same_leaf same_gate launch_gate capture_gate} \t]
+puts $out [join [concat {head buffers bufx4 end end_cell class start_kind start path_buffers} $hold_columns] \t]
 foreach head $heads {
     # the hold tree and the pins it feeds
     set count 0
@@ -239,38 +208,25 @@ foreach head $heads {
                 }
             }
         }
-        set slack ""
-        set launch ""
-        set capture ""
-        set same_leaf ""
-        set same_gate ""
-        set launch_gate ""
-        set capture_gate ""
-        if {![regexp {output$} $class]} {
-            set path_end [lindex [find_timing_paths -to $end -path_delay min -group_path_count 1] 0]
-            if {$path_end ne ""} {
-                set slack [format %.2f [expr {[$path_end slack] * 1e12}]]
-                set capture [format %.2f [expr {[$path_end target_clk_delay] * 1e12}]]
-            }
-            if {[string match flop* $kind] || [string match sram* $kind]} {
-                set launch [format %.2f [clock_arrival [get_cells $start]]]
-            }
-            if {[string match flop* $kind] && [regexp {(^|_)(si|d)$} $class]} {
-                lassign [clock_place [get_cells $start]] launch_leaf launch_gate
-                lassign [clock_place [get_cells -of_objects $end]] capture_leaf capture_gate
-                set same_leaf [expr {$launch_leaf eq $capture_leaf}]
-                set same_gate [expr {$launch_gate eq $capture_gate}]
-            }
+        # the end's worst path through this tree
+        set figures [lrepeat [llength $hold_columns] ""]
+        set on_path ""
+        set path_end [lindex [find_timing_paths -through [get_pins [get_full_name $head]/A] -to $end \
+                                  -path_delay min -group_path_count 1] 0]
+        if {$path_end ne "" && ([$path_end is_check] || [$path_end is_output_delay])} {
+            set path [hold_figures [hold_path $path_end] $prefix]
+            set figures [hold_row $path]
+            set on_path [llength [dict get $path buffers]]
         }
-        lappend rows [list [get_full_name $head] $end_name $end_cell $class $kind $start \
-            $slack $launch $capture $same_leaf $same_gate $launch_gate $capture_gate]
+        lappend rows [concat [list [get_full_name $head] $end_name $end_cell $class $kind $start $on_path] $figures]
     }
 
     # The tree's buffers go to its end with the least slack.
+    set column [expr {7 + [lsearch -exact $hold_columns slack]}]
     set worst 0
     for {set i 1} {$i < [llength $rows]} {incr i} {
-        set slack [lindex $rows $i 6]
-        set least [lindex $rows $worst 6]
+        set slack [lindex $rows $i $column]
+        set least [lindex $rows $worst $column]
         if {$slack ne "" && ($least eq "" || $slack < $least)} {
             set worst $i
         }
