@@ -1,7 +1,7 @@
-# Hold buffers of the routed levels by class, with their floors
+# Hold buffers of the routed levels by class, with their floors, and sign-off's power by group
 #   make -f Makefile -f scripts/hold_buffers.mk hold-map dtuq_pair_BUILD=... dtuq_BUILD=... \
 #       PAIR_SIGNOFF=... TOP_SIGNOFF=... HOLD_MAP=...
-# hold-map-dtuq_pair and hold-map-dtuq take one level.
+# hold-map-dtuq_pair and hold-map-dtuq take one level, power-groups-dtuq_pair and power-groups the power.
 
 HOLD_MAP ?= $(CHECKS_BUILD)/hold_map
 
@@ -11,7 +11,8 @@ HOLD_MAP ?= $(CHECKS_BUILD)/hold_map
 hold_floor = $(PYTHON) scripts/hold_floor.py $(HOLD_MAP) --signoff dtuq_pair=$(PAIR_SIGNOFF) --signoff dtuq=$(TOP_SIGNOFF) \
                  --margin dtuq_pair=$(call orfs_variable,dtuq_pair,ROUTED_HOLD_FLOOR)
 
-.PHONY: hold-buffers-dtuq hold-causes-dtuq_pair hold-map hold-map-dtuq_pair hold-map-dtuq hold-floors
+.PHONY: hold-buffers-dtuq hold-causes-dtuq_pair hold-map hold-map-dtuq_pair hold-map-dtuq hold-floors \
+        power-groups power-groups-dtuq_pair
 
 # $(call pair_causes,FOLDER,NAME,MODE,CORNER): the partition's hold trees, each to the ends it pads
 define pair_causes
@@ -62,3 +63,12 @@ hold-map-dtuq:
 	$(foreach mode,func shift,$(foreach corner,fast slow,$(call top_map,$(HOLD_MAP),dtuq_$(mode)_$(corner),$(mode),$(corner))))
 	set -o pipefail; $(hold_floor) --level dtuq | tee $(HOLD_MAP)/dtuq_classes.txt
 
+# sign-off's power at its workload by group, the top's less its partitions
+power-groups-dtuq_pair:
+	@mkdir -p $(HOLD_MAP)
+	set -o pipefail; $(PYTHON) scripts/power_groups.py --partition $(PAIR_SIGNOFF):signoff/dtuq_pair.toml | tee $(HOLD_MAP)/dtuq_pair_power.txt
+
+power-groups:
+	@mkdir -p $(HOLD_MAP)
+	set -o pipefail; $(PYTHON) scripts/power_groups.py --partition $(PAIR_SIGNOFF):signoff/dtuq_pair.toml \
+	    --top $(TOP_SIGNOFF):signoff/dtuq.toml | tee $(HOLD_MAP)/power.txt
