@@ -563,4 +563,4 @@ Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`016_port_registers`, :doc:`017_release_1_1`, :doc:`018_release_1_2`,
 :doc:`019_port_buffers_again`, :doc:`020_surviving_mutants`,
 :doc:`021_port_buffers_held`, :doc:`022_release_run_33`,
-:doc:`023_release_run_34`.
+:doc:`023_release_run_34`, :doc:`024_hold_buffer_map`.
