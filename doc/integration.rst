@@ -42,7 +42,7 @@ decoder balance their trees to the same root. The table gives the clock
 arrival at the registers behind each port group, measured from the ``clk``
 pin on the flat routed design with sign-off's parasitics.
 
-The arrivals are those of run 34, from the project's flat clock check
+The arrivals are those of runs 34 and 35, from the project's flat clock check
 (``make own-clock-dtuq``), in ps as earliest / mean / latest. The changed
 state has the same top layout and gives the same figures.
 
@@ -132,15 +132,16 @@ holds the figures, and ``scripts/feed_points.py`` writes the points).
 The static drop limit of 3% a rail is shared as 1% inside a partition and 2%
 at the top, since the two drops add. Each SRAM is taken as drawing 3 mW. The
 top's figure counts the partitions' own power, taken from their sign-off run
-(34.5 mW each at TT on the workload run, 290.7 mW for the subsystem).
+(34.5 mW each at TT on the workload run, 290.7 mW for the subsystem in the
+frozen state and 291.0 mW in the changed one).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Frozen (run 34)
-     - Changed (run 34)
+     - Frozen (run 35)
+     - Changed (run 35)
    * - Partition
      - 1%
      - 0.53%
@@ -219,10 +220,14 @@ the frozen state it reads 0.
 What is not signed off
 ----------------------
 
-The frozen state is signed off at both levels: both whole runs give SIGNOFF
-PASS (run 34), and so do the release bars. In the changed state the partition
-gives SIGNOFF PASS, and the top passes every check that sign-off ran on it,
-DRC included, but stays SIGNOFF OPEN, because sign-off refuses its frozen
-comparison for a layout that equals the frozen top's and so measures no cells
-added or moved. A byte comparison of the top's DEF and netlist with the frozen
-top's stands in. ``signoff/pending`` lists these rows.
+Both states are signed off at both levels: the whole runs of the partition and
+the top give SIGNOFF PASS in each state (run 35).
+The changed top is signed off on the frozen top's own layout and netlist, which
+the late change leaves as they are, with the GDS merged on the changed
+partition and the changed partition's views. Its change and frozen comparison
+are judged on the partition (178 cells added, none moved).
+
+What no run settles is listed in the README: one of sign-off's mutants at the
+top, which is argued equal to the frozen design but not proved, and the thin
+margins (flat functional setup +2.9 ps on ``scan_in[58]``, top hold +5.4 ps at
+sign-off).

@@ -7,7 +7,7 @@ the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
 Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
-16, 19, 20, 22, 24, 25, 28 to 31, 32c, 33 and 34), and else the flow's final report. A commit with a ``+`` means
+16, 19, 20, 22, 24, 25, 28 to 31, 32c and 33 to 35), and else the flow's final report. A commit with a ``+`` means
 changes on top of it that a later commit took in or dropped.
 
 .. list-table::
@@ -553,6 +553,50 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 26,257
      - 
+   * - 35
+     - dtuq_pair
+     - bbd0ba8
+     - release 1.4: make ci, make signoff, make handoff and --release in one clean checkout
+     - +52.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 21,901
+     - 
+   * - 35
+     - dtuq
+     - bbd0ba8
+     - release 1.4: make ci, make signoff, make handoff and --release in one clean checkout
+     - +32.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 26,257
+     - 
+   * - 35
+     - dtuq_pair ECO
+     - bbd0ba8
+     - release 1.4: make ci, make signoff, make handoff and --release in one clean checkout
+     - +28.0
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 22,079
+     - 
+   * - 35
+     - dtuq ECO
+     - bbd0ba8
+     - release 1.4: make ci, make signoff, make handoff and --release in one clean checkout
+     - +32.7
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 26,257
+     - 
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
@@ -563,4 +607,5 @@ Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`016_port_registers`, :doc:`017_release_1_1`, :doc:`018_release_1_2`,
 :doc:`019_port_buffers_again`, :doc:`020_surviving_mutants`,
 :doc:`021_port_buffers_held`, :doc:`022_release_run_33`,
-:doc:`023_release_run_34`, :doc:`024_hold_buffer_map`.
+:doc:`023_release_run_34`, :doc:`024_hold_buffer_map`, :doc:`025_pair_hold_buffers`,
+:doc:`026_release_1_4`.

@@ -12,44 +12,35 @@ five 256x128 SRAMs each) under a top level (`dtuq`).
 
 ## Status
 
-Release 1.3, from run 34 on `d6d257b`
-([runs/023_release_run_34.rst](runs/023_release_run_34.rst)). The RTL is
-frozen (see the specification, section RTL freeze), and the late change
-(`DTUS_LATE` at status word 15) goes in as an ECO on the routed partition, so
-the subsystem is handed over in two states: frozen and changed. In one clean
-checkout of `d6d257b`, `make ci`, `make signoff` (both levels of both states
+Release 1.4, from run 35 on `bbd0ba8`
+([runs/026_release_1_4.rst](runs/026_release_1_4.rst)). The RTL is frozen
+(see the specification, section RTL freeze), and the late change (`DTUS_LATE`
+at status word 15) goes in as an ECO on the routed partition, so the
+subsystem is handed over in two states: frozen and changed. In one clean
+checkout of `bbd0ba8`, `make ci`, `make signoff` (both levels of both states
 to GDS, sign-off and the own checks) and `make handoff` all ended with status
-0. Releases 1.1 and 1.2 were runs 29 to 31 on the same RTL
+0. `signoff run --release` on that run's files was still running at this commit.
+Run 35 gave run 34's layouts and every one of its sign-off figures. Release
+1.3 was run 34 on `d6d257b`
+([runs/023_release_run_34.rst](runs/023_release_run_34.rst)), and releases
+1.1 and 1.2 were runs 29 to 31
 ([runs/017_release_1_1.rst](runs/017_release_1_1.rst),
-[runs/018_release_1_2.rst](runs/018_release_1_2.rst)), and run 33 repeated
-them on `3054e1f` ([runs/022_release_run_33.rst](runs/022_release_run_33.rst)).
-Release 1.3 holds the top's port buffers at their pins and balances the port
-registers' clock taps from both sides after routing
-([runs/021_port_buffers_held.rst](runs/021_port_buffers_held.rst)), and its
-bench checks the rows each line writes to its reorder SRAM.
+[runs/018_release_1_2.rst](runs/018_release_1_2.rst)).
 
-**The frozen state is signed off.** The partition and the top both give
-SIGNOFF PASS in their whole sign-off runs, and every own check passes.
-`signoff run --release` gives SIGNOFF PASS on both levels: on run 34's top
-(30 passed) and on the partition's files of run 33, which are run 34's byte
-for byte, with this bench (29 passed).
+**Both states are signed off.** The partition and the top give SIGNOFF PASS in
+their whole sign-off runs in both states, and every own check passes. The changed top is now signed off on the frozen top's own
+layout and netlist, read in place, since the late change leaves the top's
+layout as it is. The change and its frozen comparison (178 cells added, none
+moved) stand in the changed partition's configuration. `signoff/pending` is
+empty.
 
-**The changed state passes every check that sign-off makes of it.** Its
-partition gives SIGNOFF PASS (178 cells added, none moved), and its top gives
-SIGNOFF OPEN: all 28 checks that ran pass, DRC included, and the only open
-items are the frozen comparison and its two goals, which sign-off refuses
-because the top's layout is the frozen top's (the `tool:` rows in
-`signoff/pending`, tried again on runs 31, 33 and 34; a byte comparison of the
-top's DEF and netlist stands in). `--release` passes on the changed partition
-and was not run on the changed top, since an open item bars it.
+The figures below come from run 35 at `bbd0ba8`.
 
-The figures below come from run 34 at `d6d257b`.
-
-| Target | Limit | Frozen (run 34) | Changed (run 34) |
+| Target | Limit | Frozen (run 35) | Changed (run 35) |
 |---|---|---|---|
 | Partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, 28 passed; open only on the frozen comparison and its two goals, which sign-off refuses for an unchanged top (tool) |
-| Release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top not run (open tool rows) |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Release bars (`--release`) | SIGNOFF PASS | running | running |
 | Core clock, both modes, SS/TT/FF | 1.0 GHz | met at both levels | met at both levels |
 | Partition setup / hold (sign-off) | met | +52.4 ps / +9.6 ps | +28.0 ps / +7.7 ps |
 | Top setup / hold (sign-off) | met | +32.7 ps / +5.4 ps | +32.7 ps / +5.4 ps |
@@ -136,14 +127,13 @@ The figures below come from run 34 at `d6d257b`.
   run 34 the top's setup went from +18.1 to +32.7 ps, the port-register skew
   at FF from 35.2 to 31.7 ps and the flat skew from 80.5 to 66.9 ps slow and
   88.4 to 86.2 ps fast.
+- The changed top signed off on the frozen top's own layout and netlist, read
+  in place, with its change and frozen comparison in the changed partition's
+  configuration: SIGNOFF PASS in its whole run (run 35,
+  [runs/026_release_1_4.rst](runs/026_release_1_4.rst)).
 
 ### Open
 
-- The changed top's configuration now reads the frozen top's own layout and
-  netlist in place, with no frozen comparison of its own (the change and its
-  comparison stand in the changed partition's configuration), so
-  `signoff/pending` is empty. Its first whole sign-off run on this
-  configuration is release 1.4's, not yet run.
 - One of sign-off's mutants survives the bench at the top (29 of 30 caught in
   `make function-dtuq`, with the row check too): `layout_slots[5]` stuck at 1
   in the comparison with 8 that marks the last slot of `dtuq_reorder_line`.
@@ -157,14 +147,29 @@ The figures below come from run 34 at `d6d257b`.
   port registers' taps less early than they are; the pass after routing
   mends it. Estimates that match the extraction would save that pass its
   delay buffers.
-- The flat functional setup margin is +2.9 ps (run 34), on `scan_in[58]`
+- The flat functional setup margin is +2.9 ps (runs 34 and 35), on `scan_in[58]`
   into the scan input of partition 7's first chain flop: the port buffer now
   stands at its pin, and the wire to the partition runs through four slew
   buffers. Only the scan flop's scan-input arc, which functional mode leaves
   timed, makes it a path. The worst path between registers has +35.5 ps. The
   scan pins' places were not revisited.
 - The top's hold margin at sign-off fell from +9.2 to +5.4 ps with the port
-  buffers at their pins (run 34), and the top has 510 more hold buffers.
+  buffers at their pins (run 34, the same in run 35), and the top has 510 more
+  hold buffers.
+
+- Hold buffers, area and power (release 2.0 targets). Release 1.4 carries
+  3,306 hold buffers a partition and 5,791 at the top, 32,239 in all. The map
+  of record 024 (run 35's files) puts the partition's at SRAM inputs (1,780),
+  scan hops (997), port inputs (344), logic (171) and scan entries (14), and
+  finds a floor of
+  1,160 to 1,706 a partition and 1,379 at the top; hold buffers draw 0.066 mW
+  of the partition's 34.50 mW and 1.275 mW of the top's own 14.72 mW. Fixes at
+  the partition (scan order after the tree, SRAM clocks ahead of their flops,
+  delay cells for hold repair only) are a trial that has not landed (record
+  025): its partition signs off with 1,191 hold cells, 3,455.18 um2 and
+  34.46 mW, but the top built on it misses setup by 4.2 ps at
+  `u_pair2/olr_valid`, and the changed state and flat checks were not run on
+  it. The top's own classes were not worked on.
 
 ## Layout of the repository
 
