@@ -221,7 +221,7 @@ What is not signed off
 ----------------------
 
 Both states are signed off at both levels: the whole runs of the partition and
-the top give SIGNOFF PASS in each state (run 35).
+the top give SIGNOFF PASS in each state (run 35), and so do the release bars.
 The changed top is signed off on the frozen top's own layout and netlist, which
 the late change leaves as they are, with the GDS merged on the changed
 partition and the changed partition's views. Its change and frozen comparison

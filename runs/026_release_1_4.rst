@@ -41,9 +41,13 @@ Release bars
 ------------
 
 After the sequence, ``signoff run --release`` ran on that run's files, the two
-tops side by side at ``-j 7`` and then the two partitions::
+tops side by side at ``-j 7`` and the two partitions beside them at ``-j 4``,
+on a machine shared with other runs (10:18 to 13:04)::
 
-    (verdicts below once the runs end)
+    SIGNOFF PASS dtuq_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dtuq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dtuq_pair_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS dtuq_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks
 ----------

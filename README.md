@@ -19,7 +19,7 @@ at status word 15) goes in as an ECO on the routed partition, so the
 subsystem is handed over in two states: frozen and changed. In one clean
 checkout of `bbd0ba8`, `make ci`, `make signoff` (both levels of both states
 to GDS, sign-off and the own checks) and `make handoff` all ended with status
-0. `signoff run --release` on that run's files was still running at this commit.
+0, and `signoff run --release` gives SIGNOFF PASS on all four configurations.
 Run 35 gave run 34's layouts and every one of its sign-off figures. Release
 1.3 was run 34 on `d6d257b`
 ([runs/023_release_run_34.rst](runs/023_release_run_34.rst)), and releases
@@ -28,7 +28,8 @@ Run 35 gave run 34's layouts and every one of its sign-off figures. Release
 [runs/018_release_1_2.rst](runs/018_release_1_2.rst)).
 
 **Both states are signed off.** The partition and the top give SIGNOFF PASS in
-their whole sign-off runs in both states, and every own check passes. The changed top is now signed off on the frozen top's own
+their whole sign-off runs in both states, every own check passes, and so do
+the release bars. The changed top is now signed off on the frozen top's own
 layout and netlist, read in place, since the late change leaves the top's
 layout as it is. The change and its frozen comparison (178 cells added, none
 moved) stand in the changed partition's configuration. `signoff/pending` is
@@ -40,7 +41,7 @@ The figures below come from run 35 at `bbd0ba8`.
 |---|---|---|---|
 | Partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Release bars (`--release`) | SIGNOFF PASS | running | running |
+| Release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
 | Core clock, both modes, SS/TT/FF | 1.0 GHz | met at both levels | met at both levels |
 | Partition setup / hold (sign-off) | met | +52.4 ps / +9.6 ps | +28.0 ps / +7.7 ps |
 | Top setup / hold (sign-off) | met | +32.7 ps / +5.4 ps | +32.7 ps / +5.4 ps |
@@ -129,7 +130,7 @@ The figures below come from run 35 at `bbd0ba8`.
   88.4 to 86.2 ps fast.
 - The changed top signed off on the frozen top's own layout and netlist, read
   in place, with its change and frozen comparison in the changed partition's
-  configuration: SIGNOFF PASS in its whole run (run 35,
+  configuration: SIGNOFF PASS in its whole run and under `--release` (run 35,
   [runs/026_release_1_4.rst](runs/026_release_1_4.rst)).
 
 ### Open
