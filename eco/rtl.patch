@@ -63,7 +63,7 @@ diff --git a/rtl/dtuq_reorder_line.sv b/rtl/dtuq_reorder_line.sv
    output logic [7:0]   win_next,
    output logic         win_synced,
    output logic [5:0]   win_slots
-@@ -336,11 +337,13 @@ module dtuq_reorder_line #(
+@@ -338,11 +339,13 @@ module dtuq_reorder_line #(
        ev_failed    <= 1'b0;
        ev_lost      <= 1'b0;
        ev_duplicate <= 1'b0;

@@ -138,7 +138,7 @@ module dtuq_reorder_line #(
   logic                 fresh;
   logic                 synced;
   logic [6:0]           miss;
-  logic [19:0]          timer;
+  logic [19:0]          waited;
   logic                 writing;
   logic [7:0]           write_addr;
   logic [PAGES-1:0]     write_offset;
@@ -223,7 +223,7 @@ module dtuq_reorder_line #(
 
   assign head_written = writing & write_offset[0];
   assign waiting      = !held[0] & (|held[PAGES-1:1]);
-  assign expired      = (cfg_timeout != 20'd0) & (timer == 20'd0);
+  assign expired      = (cfg_timeout != 20'd0) & (waited >= cfg_timeout);
   assign timeout_skip = layout_ok & waiting & expired & !head_written & !source_sop;
   assign ahead_skip   = layout_ok & front_valid & front_sop & front_ahead & !held[0];
   assign skip         = timeout_skip | ahead_skip;
@@ -285,14 +285,16 @@ module dtuq_reorder_line #(
     end
   end
 
-  // Head timer, counting down from TIMEOUT
+  // Head timer
+  // We count the cycles waited and compare them with TIMEOUT as it stands, so a
+  // write to TIMEOUT during a wait takes effect at once.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      timer <= 20'd0;
+      waited <= 20'd0;
     else if (!waiting | advance)
-      timer <= cfg_timeout;
-    else if (timer != 20'd0)
-      timer <= timer - 20'd1;
+      waited <= 20'd0;
+    else if (waited != 20'hFFFFF)
+      waited <= waited + 20'd1;
   end
 
   // Copy being written
