@@ -156,6 +156,8 @@ flat_spef     = {} $(call TOP_SPEF,$(1)) $(foreach pair,0 1 2 3 4 5 6 7,u_pair$(
 # even while the top is being rebuilt.
 FLAT_COPY = $(CHECKS_BUILD)/dtuq/flat_timing/$(TOP_STAGE)
 
+# The top's constraints name no SRAM, so the partition's SRAM derate is read
+# after them.
 own-flat-dtuq:
 	@mkdir -p $(CHECKS_BUILD)/dtuq/flat_timing
 	cp $(dtuq_BUILD)/$(TOP_STAGE).v $(FLAT_COPY).v
@@ -176,7 +178,7 @@ own-flat-dtuq:
 	        env FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(call check_libs,slow)' || echo '$(call check_libs,fast)' )" \
 	            FLAT_NETLISTS="$(dtuq_pair_BUILD)/6_final.v $(FLAT_COPY).v" FLAT_TOP=dtuq \
 	            FLAT_SPEF="$$( [ $$corner = slow ] && echo '$(call flat_spef,SS)' || echo '$(call flat_spef,FF)' )" \
-	            FLAT_SDC=flow/dtuq/$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	            FLAT_SDC="flow/dtuq/$$mode.sdc flow/dtuq_pair/sram.sdc" FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	            FLAT_TOP_TREE=$(TOP_TREE) FLAT_TOP_ESTIMATED=$(TOP_ESTIMATED) \
 	            sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	        grep -E '^(FIGURE|FAIL|PASS|note|PATH)' $$log; \

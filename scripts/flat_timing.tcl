@@ -59,8 +59,10 @@ if {$unannotated && !$estimated} {
 # The port budgets count from the mean arrival at the registers once the top
 # has its tree, so the constraints are read after the parasitics.
 set ::clock_tree_built $tree
-if {[catch { read_sdc $::env(FLAT_SDC) } message]} {
-    fail "cannot read $::env(FLAT_SDC): $message"
+foreach sdc $::env(FLAT_SDC) {
+    if {[catch { read_sdc $sdc } message]} {
+        fail "cannot read $sdc: $message"
+    }
 }
 
 # Before the top has its tree, its clock nets are single nets to thousands of

@@ -11,9 +11,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM model has a typical view only, so its arcs get 10% either way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+source [file join [file dirname [file normalize [info script]]] sram.sdc]
 
 # Shift mode holds every scan flop and clock gate on its test input.
 set_case_analysis 1 [get_ports scan_en]
