@@ -53,7 +53,7 @@ proc output_net {inst} {
 }
 
 proc is_buffer {inst} {
-    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
 proc is_scan_flop {inst} {
