@@ -227,6 +227,11 @@ the late change leaves as they are, with the GDS merged on the changed
 partition and the changed partition's views. Its change and frozen comparison
 are judged on the partition (178 cells added, none moved).
 
+The SRAM's Liberty is characterized at the typical corner only (0.7 V, 25 C).
+The partition's sign-off and the flat checks read that view at the slow and
+fast corners with its arcs derated 10%, so their timing of paths that start or
+end at an SRAM is an estimate.
+
 What no run settles is listed in the README: one of sign-off's mutants at the
 top, which is argued equal to the frozen design but not proved, and the thin
 margins (flat functional setup +2.9 ps on ``scan_in[58]``, top hold +5.4 ps at

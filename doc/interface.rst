@@ -122,7 +122,8 @@ handled as follows, and counted in the line's ``SYMBOL_ERRORS``:
 that a further beat could bring, while a table row that the next beat needs is
 being read, during reset and for a few cycles after it. The demodulator must hold
 a beat until it is taken. The sustained target is that ``tone_ready`` never falls
-while the total load stays within 75% of the request link.
+while the total load stays within 75% of the request link, with ``DTU_BYTES`` of
+at least 354 on every line (see the specification, Throughput).
 
 Bit-loading tables
 ------------------
@@ -173,6 +174,9 @@ once for that symbol:
   first beat of symbol C, at once. Row 0 is then read again from the new half,
   and ``tone_ready`` may fall for a few cycles meanwhile.
 
+An arm that lands after the row-0 read and before the end of symbol C - 1 is
+decided as one between bursts, once the burst has ended.
+
 At a switch the active half, ``ACTIVE_CAPACITY`` and ``table_valid`` change
 together with the first beat of symbol C, the arm is cleared, and the new
 staged half (the old active half) becomes incomplete. An arm whose count is
@@ -215,11 +219,14 @@ a line are sent in the order in which they were cut.
 The subsystem holds a credit count, 128 words after reset. It starts a DTU
 only when the count covers all its words, and takes them all at once, so a
 started DTU never waits for credit. Each cycle with ``rs_req_credit`` high
-returns one word of credit. The count never exceeds 128. While the core is in
+returns one word of credit. The decoder must return each word's credit within
+64 cycles of taking the word. The count never exceeds 128. While the core is in
 reset no packet is started and the count is held at 128.
 
 DTUs from the eight partitions are served round robin, one whole DTU per turn,
-among the partitions whose offered DTU the credit count covers.
+among the partitions whose offered DTU the credit count covers. With slower
+credit return a large DTU can wait behind smaller ones without bound, since
+they keep the count below what it needs.
 
 RS return link
 ^^^^^^^^^^^^^^
@@ -267,7 +274,9 @@ handled at its first word:
      - Dropped, ``DTUS_DUPLICATE`` + 1.
    * - Passing, ahead
      - Held at the input while heads are released (valid) or skipped (empty,
-       ``DTUS_LOST`` + 1 each) until s is in the window, then stored.
+       ``DTUS_LOST`` + 1 each) until s is in the window, then stored. An ahead
+       DTU at the front skips empty heads also while a release is read, and is
+       stored once the reads end.
    * - Passing, behind
      - Dropped, ``DTUS_DUPLICATE`` + 1 and ``DTUS_LATE`` + 1.
 
@@ -275,10 +284,11 @@ Each line counts packets in a row that failed or were behind. When the count
 reaches 81 - W, the line is no longer synchronized: every passing number that
 is not in the window then counts as ahead, whatever its distance. Storing a
 packet clears the count and restores synchronization. In-window duplicates
-leave the count as it is. The threshold assumes that the far end sends a
-retransmitted copy of a number at most 48 DTUs of the line after its first
-copy. With a longer delay a late copy can arrive after the line has left
-synchronization, look far ahead, and flush the queue.
+leave the count as it is. Until the first passing number after the core reset
+sets ``next``, failed packets leave the line waiting for it. The threshold
+assumes that the far end sends a retransmitted copy of a number at most 48 DTUs
+of the line after its first copy. With a longer delay a late copy can arrive
+after the line has left synchronization, look far ahead, and flush the queue.
 
 A head is empty, for the ahead rule and for the timeout, only when it holds no
 DTU and no copy of its number is being stored or being decided at the line's
@@ -288,10 +298,11 @@ The head is released when it is valid. When the head is empty and another
 number in the window is held, a per-line timer counts cycles. It restarts
 whenever the head changes or that condition ends. When it reaches ``TIMEOUT``
 (0 turns it off), the head is skipped (``DTUS_LOST`` + 1) in the next cycle,
-unless a copy of the head's number is being stored or its first word is the
-next word the line takes (at the front of the line's buffer, or in the return
-input register while that buffer is empty). A copy that waits behind other
-words of the line does not hold the skip back. The timer then waits for that copy, which is released.
+unless a copy of the head's number is being stored or the next word the line
+takes is a start word (at the front of the line's buffer, or in the return
+input register while that buffer is empty). A copy of the head's number that is
+being stored is therefore released, not skipped. A copy that waits behind other
+words of the line does not hold the skip back.
 
 A write to ``DTU_BYTES`` that changes the pages per DTU empties the line's
 slots without counting them and drops a copy being stored; ``next`` and the
@@ -301,13 +312,13 @@ DTU output
 ^^^^^^^^^^
 
 Released DTUs leave on ``dtu_out_*``, one packet per DTU, ``dtu_out_sop`` with
-``dtu_out_seq`` on the first word and ``dtu_out_eop`` on the last, with no
-bubble between the words of a packet. Packets never interleave, and while
-further DTUs are releasable the next packet follows the last word of the
-previous one with no idle cycle. For each line
-the numbers on ``dtu_out_seq`` increase (modulo 256), and a number that was
-skipped shows as a gap. The output has no back-pressure. Partitions are served
-round robin, one DTU per turn.
+``dtu_out_seq`` on the first word, ``dtu_out_eop`` on the last and
+``dtu_out_line`` on every word, with no bubble between the words of a packet.
+Packets never interleave, and while further DTUs are releasable the next
+packet follows the last word of the previous one with no idle cycle. For each
+line the numbers on ``dtu_out_seq`` increase (modulo 256), and a number that
+was skipped shows as a gap. The output has no back-pressure. Partitions are
+served round robin, one DTU per turn.
 
 Release latency: when a DTU is the head of its line and no other DTU is
 contending for the same partition or the output (no packet of the same
@@ -336,6 +347,8 @@ are ignored.
      - Partition p (0 to 7) status port, word (``paddr`` - 0x100 - 0x100 p) / 4
    * - 0x900 to 0xFFF
      - No target. ``apb_pslverr`` is set, reads return 0.
+
+Bits that a register table does not list read 0.
 
 An access that the core domain cannot carry out because the core is in reset
 completes with ``apb_pslverr`` and has no effect. An access that was carried out
@@ -400,7 +413,7 @@ Unlisted words read 0 and ignore writes.
    * - 2
      - ``SWITCH_STATUS``
      - RO, W1C
-     - [0] active half, [1] ``table_valid``, [2] armed, [3] staged table complete, [4] ``switch_error`` (sticky, write 1 to clear), [31:16] armed count
+     - [0] active half, [1] ``table_valid``, [2] armed, [3] staged table complete, [4] ``switch_error`` (sticky, write 1 to clear), [31:16] count of the last accepted arm
    * - 3
      - ``ACTIVE_CAPACITY``
      - RO
@@ -408,7 +421,7 @@ Unlisted words read 0 and ignore writes.
    * - 4
      - ``STAGED_CAPACITY``
      - RO
-     - [15:0] sum of the staged entries written so far, [16] an entry above 12 was written
+     - [15:0] sum of the staged entries written so far, modulo 65,536, [16] an entry above 12 was written
    * - 5
      - ``SYMBOL_COUNT``
      - RO
@@ -526,6 +539,14 @@ Where requests meet
    * - Arm and the row-0 read in the same cycle
      - The arm is taken after the read, so the decision for that symbol is the
        "between bursts" one, made once the burst has ended.
+   * - OLR word and a tone beat of one line
+     - The order at the partition is free when they reach ``olr_*`` and
+       ``tone_*`` within 4 cycles of each other. A word passes two to five
+       registers on its way to its partition (one more for each column east)
+       and a beat one or two (one more for the north row), so the two paths
+       differ by up to 4 cycles, at partition 3.
+   * - ``switch_error`` set and cleared in the same cycle
+     - It stays set.
    * - Assembler SRAM: row write and request read
      - The write wins, and the request packet shows a bubble.
    * - Reorder SRAM: release read and return write of one line

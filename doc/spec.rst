@@ -219,16 +219,35 @@ A stream takes one beat (two tones) a cycle while its line's ring has room. The
 vectored symbols are aligned, so all eight streams burst together. At 6 bits a
 tone on average a stream brings 1.5 bytes a cycle, so eight give 12 bytes a
 cycle against the request link's 16, which is 75% of the link. Our target is
-that no stream stalls at that load.
+that no stream stalls at that load with ``DTU_BYTES`` of at least 354, the
+size derived below.
 
-On the request link a 1,020-byte DTU takes 64 words. Its partition writes a row
-every 10.7 cycles at 1.5 bytes a cycle, so about 6 of its reads lose a cycle to
-a write. The next grant waits for the last word to reach the root, which adds 5
-cycles. A DTU therefore occupies the link for about 75 cycles, which carries
-13.6 bytes a cycle against the 12 offered. At 12 bits on every tone the streams
-offer 24 bytes a cycle. ``tone_ready`` then paces the demodulator, and each
-symbol's two bursts must still finish within the 20,833-cycle symbol period at
-48 kHz. They need 2 x 4,096 x 12 / 8 = 12,288 bytes a partition, or 98,304
+A DTU of B bytes is sent as D = ceil(B / 16) words, and it costs the link more
+cycles than words. After the grant its partition reads a word a cycle, but row
+writes take the SRAM first. The partition writes D rows for every B bytes, so
+at 1.5 bytes a cycle a share r = 1.5 D / B of its cycles are writes, and the D
+reads take D / (1 - r) cycles. The arbiter grants the next DTU in the cycle
+after the last word reaches the root, and that DTU's first word reaches the
+root 4 cycles after its grant (partition grant register, SRAM read, partition
+output register, column stage), so the link stands idle for 4 cycles between
+DTUs. With the credits covering the offers we therefore count each DTU as::
+
+    link cycles per DTU = D / (1 - r) + 4
+    bytes a cycle       = B / (D / (1 - r) + 4)
+
+A 1,020-byte DTU takes 64 words with r = 0.094, so about 7 of its reads lose a
+cycle to a write and it occupies the link for about 75 cycles, which carries
+13.6 bytes a cycle against the 12 offered. DTUs of whole rows (B = 16 D,
+r = 3/32) reach 12 bytes a cycle from D = 18 (288 bytes) up. A DTU that ends
+early in its last row pays for the whole row, so some larger sizes fall short
+again. 289 bytes give 11.5 bytes a cycle, and the last such size is 353 bytes
+(11.97). From 354 bytes (23 words, 29.5 cycles, 12.01 bytes a cycle) every size
+carries 12 bytes a cycle, which is the bound of the target. Below it the rings
+can take up the shortfall of a short run of bursts, but not of a sustained one.
+
+At 12 bits on every tone the streams offer 24 bytes a cycle. ``tone_ready``
+then paces the demodulator, and each symbol's two bursts must still finish
+within the 20,833-cycle symbol period at 48 kHz. They need 2 x 4,096 x 12 / 8 = 12,288 bytes a partition, or 98,304
 bytes in all, which is about 7,230 link cycles at 13.6 bytes a cycle.
 
 The return credit loop takes about 8 cycles (port, column stage, partition,
@@ -538,7 +557,9 @@ The routed layouts of both levels, their sign-off runs and flat timing found
 no path that asks for one: the longest top path, the release request from a
 south-row partition to the merge grant (about 450 um in one cycle), meets
 timing with the partition's port register and the merge's register where they
-are.
+are. The SRAM's Liberty is characterized at the typical corner only (0.7 V,
+25 C). The slow and fast corners read that view with its arcs derated 10%, so
+their timing of paths that start or end at an SRAM is an estimate.
 
 The partition's pins are fixed in ``flow/dtuq_pair/frozen_pins.tcl``, written
 from the pin placement of the partition that passed sign-off. Its port budgets

@@ -42,7 +42,7 @@ The figures below come from run 35 at `bbd0ba8`.
 | Partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
-| Core clock, both modes, SS/TT/FF | 1.0 GHz | met at both levels | met at both levels |
+| Core clock, both modes, SS/TT/FF (SRAM paths at SS and FF are estimates from the SRAM's typical-only model, derated 10%) | 1.0 GHz | met at both levels | met at both levels |
 | Partition setup / hold (sign-off) | met | +52.4 ps / +9.6 ps | +28.0 ps / +7.7 ps |
 | Top setup / hold (sign-off) | met | +32.7 ps / +5.4 ps | +32.7 ps / +5.4 ps |
 | Flat timing, both netlists, both modes, slow and fast (own check) | met | setup +2.9 ps slow (+35.5 ps between registers), hold +5.4 ps fast; all met | setup +3.8 ps slow, hold +5.4 ps fast (func) |
@@ -59,7 +59,7 @@ The figures below come from run 35 at `bbd0ba8`.
 | SLVT share (flat) | at most 32% | 1.14% | 1.13% |
 | Die area | 22,862 um2 partition, 238,675 um2 top | 22,861 and 238,674 um2 | the same |
 | Top channels between partitions | at most 12 um | 11.66 um (columns), 10.80 um (rows) | the same |
-| Tone stalls at 75% load | 0 | 0 | 0 |
+| Tone stalls at 75% load, `DTU_BYTES` of at least 354 | 0 | 0 | 0 |
 | Release latency | at most 12 cycles | 10 | 10 |
 | Release cycles per full DTU | at most 64 | 64 | 64 |
 | Symbol's bursts at full load | within 20,833 cycles | 7,724 | 7,724 |
