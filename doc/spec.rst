@@ -247,8 +247,8 @@ can take up the shortfall of a short run of bursts, but not of a sustained one.
 
 At 12 bits on every tone the streams offer 24 bytes a cycle. ``tone_ready``
 then paces the demodulator, and each symbol's two bursts must still finish
-within the 20,833-cycle symbol period at 48 kHz. They need 2 x 4,096 x 12 / 8 = 12,288 bytes a partition, or 98,304
-bytes in all, which is about 7,230 link cycles at 13.6 bytes a cycle.
+within the 20,833-cycle symbol period at 48 kHz. They need
+2 x 4,096 x 12 / 8 = 12,288 bytes a partition, or 98,304 bytes in all, which is about 7,230 link cycles at 13.6 bytes a cycle.
 
 The return credit loop takes about 8 cycles (port, column stage, partition,
 buffer, and back), so 8 words of buffer let one line take a word nearly every
