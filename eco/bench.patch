@@ -32,7 +32,7 @@ diff -u a/designs/dtuq_pair.json b/designs/dtuq_pair.json
 diff -u a/tb/dtuq_ref_pkg.sv b/tb/dtuq_ref_pkg.sv
 --- a/tb/dtuq_ref_pkg.sv
 +++ b/tb/dtuq_ref_pkg.sv
-@@ -345,8 +345,16 @@
+@@ -360,8 +360,16 @@
      int failed;
      int lost;
      int duplicate;
@@ -49,7 +49,7 @@ diff -u a/tb/dtuq_ref_pkg.sv b/tb/dtuq_ref_pkg.sv
      function new(int line);
        this.line = line;
        core_reset();
-@@ -375,7 +383,11 @@
+@@ -392,7 +400,11 @@
        failed = 0;
        lost = 0;
        duplicate = 0;
@@ -61,7 +61,7 @@ diff -u a/tb/dtuq_ref_pkg.sv b/tb/dtuq_ref_pkg.sv
      endfunction
  
      // A new page count per DTU empties the slots without counting them
-@@ -410,14 +422,48 @@
+@@ -489,14 +501,48 @@
          synchronized = 0;
      endfunction
  
@@ -110,7 +110,7 @@ diff -u a/tb/dtuq_ref_pkg.sv b/tb/dtuq_ref_pkg.sv
      // First word of a returned packet
      function void packet_start(dtu_item item);
        int d;
-@@ -432,6 +478,8 @@
+@@ -511,6 +557,8 @@
          next = item.seq;
        end
        d = distance(item.seq);
@@ -119,7 +119,7 @@ diff -u a/tb/dtuq_ref_pkg.sv b/tb/dtuq_ref_pkg.sv
        if (d < window) begin
          if (held[item.seq])
            duplicate++;
-@@ -450,9 +498,12 @@
+@@ -529,9 +577,12 @@
          end
          release_heads();
          store(item);
@@ -132,9 +132,9 @@ diff -u a/tb/dtuq_ref_pkg.sv b/tb/dtuq_ref_pkg.sv
 +      end else begin
 +        drop_late();
        end
+       follow_wait();
      endfunction
- 
-@@ -490,8 +541,7 @@
+@@ -582,8 +633,7 @@
            while (next != got.seq) begin
              lost++;
              if (racing != null && racing.seq == next) begin
@@ -165,7 +165,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
      end
      item = return_current[line];
      word = return_word[line];
-@@ -1069,16 +1073,20 @@
+@@ -1097,16 +1101,20 @@
      bit [11:0] address;
      bit [31:0] mask;
      bit [31:0] value;
@@ -187,7 +187,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
      check.name = name;
      register_checks.push_back(check);
    endfunction
-@@ -1089,9 +1097,14 @@
+@@ -1117,9 +1125,14 @@
      while (register_checks.size() > 0) begin
        check = register_checks.pop_front();
        apb_read(check.address, data);
@@ -203,7 +203,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
      end
    endtask
  
-@@ -1321,6 +1334,8 @@
+@@ -1360,6 +1373,8 @@
        expect_register(line_address(line, REG_DTUS_FAILED), 32'h0000_ffff, 32'(queue.failed), {where, " DTUS_FAILED"});
        expect_register(line_address(line, REG_DTUS_LOST), 32'h0000_ffff, 32'(queue.lost), {where, " DTUS_LOST"});
        expect_register(line_address(line, REG_DTUS_DUPLICATE), 32'h0000_ffff, 32'(queue.duplicate), {where, " DTUS_DUPLICATE"});
@@ -212,7 +212,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
        expect_register(line_address(line, REG_WINDOW), queue.ever_synchronized ? 32'h003f_01ff : 32'h003f_0100,
                        {10'h0, 6'(queue.window), 7'h0, queue.synchronized, 8'(queue.next)}, {where, " WINDOW"});
      endfunction
-@@ -1334,6 +1349,8 @@
+@@ -1373,6 +1388,8 @@
      expect_register(line_address(line, REG_DTUS_FAILED), 32'h0000_ffff, 32'(queues[line].failed), {where, " DTUS_FAILED"});
      expect_register(line_address(line, REG_DTUS_LOST), 32'h0000_ffff, 32'(queues[line].lost), {where, " DTUS_LOST"});
      expect_register(line_address(line, REG_DTUS_DUPLICATE), 32'h0000_ffff, 32'(queues[line].duplicate), {where, " DTUS_DUPLICATE"});
@@ -221,7 +221,7 @@ diff -u a/tb/dtuq_tb.sv b/tb/dtuq_tb.sv
    endfunction
  
    // The active half's reset value is not specified, so its polarity is
-@@ -1433,6 +1450,8 @@
+@@ -1475,6 +1492,8 @@
        "apb_reset": steps.run_apb_reset();
        "apb_map": steps.run_apb_map();
        "table_races": steps.run_table_races();
@@ -241,7 +241,7 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
      expect_register(line_address(line, REG_WINDOW), queue.ever_synchronized ? 32'h003f_01ff : 32'h003f_0100,
                      {10'h0, 6'(queue.window), 7'h0, queue.synchronized, 8'(queue.next)}, {where, " WINDOW"});
      check_registers();
-@@ -1322,7 +1323,9 @@
+@@ -1474,7 +1475,9 @@
      apb_write(line_address(0, REG_DTUS_SENT), 32'hffff);
      apb_write(line_address(0, REG_SWITCH_STATUS), 32'hffff_ffff);
      apb_write(line_address(15, REG_WINDOW), 32'hffff_ffff);
@@ -252,7 +252,7 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
      for (int partition = 0; partition < 8; partition++)
        foreach (partition_unlisted[i]) begin
          bit [11:0] address;
-@@ -1357,3 +1360,409 @@
+@@ -1509,3 +1512,409 @@
      wait_cycles(40);
      apb_expect(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "ID back in functional mode");
    endtask

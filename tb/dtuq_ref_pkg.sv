@@ -322,6 +322,13 @@ package dtuq_ref_pkg;
     endfunction
   endclass
 
+  // A TIMEOUT value and the cycles in which the line may have used it
+  typedef struct {
+    int value;
+    longint first;
+    longint last;
+  } timeout_span_t;
+
   // Reorder queue of one line
   // A packet is decided at its first word and becomes valid at its last, as
   // the queue does; `held` covers both, `valid` only complete copies.
@@ -334,6 +341,14 @@ package dtuq_ref_pkg;
     int bad_run;
     int timeout;
     bit jumped;
+
+    // Head timer
+    // A write may reach the line at any point of its access, so the value it
+    // replaces stays possible until the access is answered. A span still
+    // open has last at -1.
+    timeout_span_t timeout_spans[$];
+    int wait_head;
+    longint wait_start;
 
     bit held [256];
     bit valid [256];
@@ -367,7 +382,9 @@ package dtuq_ref_pkg;
       ever_synchronized = 0;
       synchronized = 0;
       bad_run = 0;
-      timeout = 0;
+      timeout_spans.delete();
+      timeout_write(0);
+      wait_head = -1;
       jumped = 0;
       clear_slots();
       releases.delete();
@@ -386,10 +403,72 @@ package dtuq_ref_pkg;
         return;
       window = size;
       clear_slots();
+      follow_wait();
     endfunction
 
     function int distance(int seq);
       return (seq - next) & 255;
+    endfunction
+
+    function bit head_waiting();
+      if (held[next])
+        return 0;
+      for (int d = 1; d < window; d++)
+        if (held[(next + d) & 255])
+          return 1;
+      return 0;
+    endfunction
+
+    // The model takes a number as held from its first word on, so a wait
+    // starts here no later than in the queue.
+    function void follow_wait();
+      if (!head_waiting()) begin
+        wait_head = -1;
+      end else if (wait_head != next) begin
+        wait_head = next;
+        wait_start = model_now;
+      end
+    endfunction
+
+    // TIMEOUT write, as the access starts and once it is answered
+    function void timeout_write(bit [31:0] value);
+      timeout_span_t span;
+      timeout = int'(value[19:0]);
+      span.value = timeout;
+      span.first = model_now;
+      span.last = -1;
+      timeout_spans.push_back(span);
+    endfunction
+
+    function void timeout_written();
+      longint oldest;
+      for (int i = 0; i < timeout_spans.size() - 1; i++)
+        if (timeout_spans[i].last < 0)
+          timeout_spans[i].last = model_now;
+      oldest = wait_head >= 0 ? wait_start : model_now;
+      while (timeout_spans.size() > 1 && timeout_spans[0].last >= 0 && timeout_spans[0].last < oldest)
+        void'(timeout_spans.pop_front());
+    endfunction
+
+    // First cycle in which a wait from cycle start may end in a skip, the
+    // count having reached a non-zero TIMEOUT that the line may hold by
+    // then; -1 when there is none
+    function longint earliest_skip(longint start);
+      longint earliest;
+      earliest = -1;
+      foreach (timeout_spans[i]) begin
+        longint at;
+        if (timeout_spans[i].value == 0)
+          continue;
+        at = start + timeout_spans[i].value;
+        if (at < timeout_spans[i].first)
+          at = timeout_spans[i].first;
+        if (timeout_spans[i].last >= 0 && at > timeout_spans[i].last)
+          continue;
+        if (earliest < 0 || at < earliest)
+          earliest = at;
+      end
+      return earliest;
     endfunction
 
     function void release_heads();
@@ -454,6 +533,7 @@ package dtuq_ref_pkg;
         duplicate++;
         count_bad();
       end
+      follow_wait();
     endfunction
 
     // Last word of a returned packet; returns the number of releases it made
@@ -464,6 +544,7 @@ package dtuq_ref_pkg;
         valid[item.seq] = 1;
         writing = null;
         release_heads();
+        follow_wait();
       end
       return releases.size() - first_release;
     endfunction
@@ -483,10 +564,21 @@ package dtuq_ref_pkg;
           void'(returned(racing));
           racing = null;
         end else begin
-          if (timeout == 0)
+          longint skip_at;
+          if (wait_head != next || earliest_skip(wait_start) < 0)
             return $sformatf("line %0d released seq %0d, expected nothing (next %0d)", line, got.seq, next);
           if (distance(got.seq) >= window || !valid[got.seq])
             return $sformatf("line %0d released seq %0d, which is not held (next %0d)", line, got.seq, next);
+
+          // Each further head skipped waits from the cycle after the skip before
+          skip_at = earliest_skip(wait_start);
+          for (int d = distance(got.seq); d > 1 && skip_at >= 0; d--)
+            skip_at = earliest_skip(skip_at + 1);
+          if (skip_at < 0 || model_now < skip_at)
+            return $sformatf("line %0d skipped to seq %0d %0d cycles into the wait of head %0d, and TIMEOUT allows %s",
+                             line, got.seq, model_now - wait_start, next,
+                             skip_at < 0 ? "no such skip" : $sformatf("it from %0d cycles", skip_at - wait_start));
+
           while (next != got.seq) begin
             lost++;
             if (racing != null && racing.seq == next) begin
@@ -497,6 +589,8 @@ package dtuq_ref_pkg;
             next = (next + 1) & 255;
           end
           release_heads();
+          wait_head = head_waiting() ? next : -1;
+          wait_start = skip_at + 1;
         end
       end
       want = releases.pop_front();

@@ -1271,9 +1271,10 @@ module dtuq_tb;
       dtuq_rows_pkg::forget_rows(line);
     endtask
 
-    task automatic set_timeout(int line, int cycles);
-      apb_write(line_address(line, REG_TIMEOUT), 32'(cycles));
-      queues[line].timeout = cycles;
+    task automatic set_timeout(int line, bit [31:0] cycles);
+      queues[line].timeout_write(cycles);
+      apb_write(line_address(line, REG_TIMEOUT), cycles);
+      queues[line].timeout_written();
     endtask
 
     function automatic bit decoder_idle();
@@ -1467,6 +1468,9 @@ module dtuq_tb;
       "table_errors": steps.run_table_errors();
       "reorder": steps.run_reorder();
       "timeout": steps.run_timeout();
+      "timeout_turned_on": steps.run_timeout_writes(1'b1, 1'b0, 1'b0);
+      "timeout_raised": steps.run_timeout_writes(1'b0, 1'b1, 1'b0);
+      "timeout_lowered": steps.run_timeout_writes(1'b0, 1'b0, 1'b1);
       "core_reset": steps.run_core_reset();
       "apb_reset": steps.run_apb_reset();
       "apb_map": steps.run_apb_map();

@@ -735,8 +735,160 @@
     expect_counts(line, released + 1 + window, lost + 200, duplicate + 12, failed + 2 * limit - 8);
   endtask
 
+  // TIMEOUT written while a head waits
+  // The line compares the cycles its head has waited with TIMEOUT as it
+  // stands, so a write during a wait counts the cycles already waited.
+
+  // TIMEOUT off from reset and turned on 300 cycles into the wait. The head
+  // has waited far less than the new value, so it stays, and a copy of it
+  // 2,000 cycles later is released before the held number.
+  task automatic timeout_turned_on(int line);
+    int head;
+    int released;
+    int lost;
+    int duplicate;
+    int failed;
+    longint last_word;
+    if (queues[line].timeout != 0)
+      fail($sformatf("test set-up: line %0d has TIMEOUT %0d", line, queues[line].timeout));
+    set_dtu_bytes(line, 64);
+    void'(send(line, queues[line].next));
+    wait_released(line);
+    head = queues[line].next;
+    released = queues[line].released;
+    lost = queues[line].lost;
+    duplicate = queues[line].duplicate;
+    failed = queues[line].failed;
+
+    void'(send(line, head + 1));
+    wait_returned(line);
+    last_word = return_last_word[line];
+    wait_until_cycle(last_word + 300);
+    set_timeout(line, 332633);
+    wait_cycles(2000);
+    expect_counters(line);
+    check_registers();
+
+    void'(send(line, head));
+    wait_released(line);
+    expect_counts(line, released + 2, lost, duplicate, failed);
+    expect_counters(line);
+    check_registers();
+  endtask
+
+  // TIMEOUT raised from 1,142 to 9,136 300 cycles into the wait. The skip
+  // cycle is that of timeout_sweep for 9,136: a copy of the head whose first
+  // word comes in it (offset 0) is released, and one a cycle later (offset 1)
+  // finds the head skipped.
+  task automatic timeout_raised(int line, int offset);
+    int head;
+    int lost;
+    int duplicate;
+    longint last_word;
+    longint start;
+    dtu_item copy;
+    set_dtu_bytes(line, 64);
+    set_timeout(line, 1142);
+    void'(send(line, queues[line].next));
+    wait_released(line);
+    head = queues[line].next;
+    lost = queues[line].lost;
+    duplicate = queues[line].duplicate;
+
+    void'(send(line, head + 1));
+    wait_returned(line);
+    last_word = return_last_word[line];
+    wait_until_cycle(last_word + 300);
+    set_timeout(line, 9136);
+    start = last_word + 9136 + 1 + offset;
+    copy = make_copy(line, head, 1'b1, null);
+    copy.racing = 1'b1;
+    push_return(copy, int'(start - 1 - cycle));
+    wait_released(line, 12000);
+    if (copy.first_word != start)
+      fail("test set-up: racing copy did not start on time");
+    if (offset <= 0 && (queues[line].lost != lost || queues[line].duplicate != duplicate))
+      fail($sformatf("line %0d skipped its head before the skip cycle of TIMEOUT 9,136, raised from 1,142 during the wait",
+                     line));
+    if (offset > 0 && (queues[line].lost != lost + 1 || queues[line].duplicate != duplicate + 1))
+      fail($sformatf("line %0d kept its head past the skip cycle of TIMEOUT 9,136, raised from 1,142 during the wait",
+                     line));
+    expect_counters(line);
+    check_registers();
+  endtask
+
+  // TIMEOUT lowered from 31,260 to 229 when the head has waited 1,658
+  // cycles. The wait is already past 229, so the head is skipped as soon as
+  // the write reaches the line, which is before the write is answered.
+  task automatic timeout_lowered(int line);
+    int head;
+    int released;
+    int lost;
+    int duplicate;
+    int failed;
+    longint last_word;
+    longint written;
+    longint answered;
+    set_dtu_bytes(line, 64);
+    set_timeout(line, 31260);
+    void'(send(line, queues[line].next));
+    wait_released(line);
+    head = queues[line].next;
+    released = queues[line].released;
+    lost = queues[line].lost;
+    duplicate = queues[line].duplicate;
+    failed = queues[line].failed;
+
+    void'(send(line, head + 1));
+    wait_returned(line);
+    last_word = return_last_word[line];
+    wait_until_cycle(last_word + 1658);
+    written = cycle;
+    set_timeout(line, 229);
+    answered = cycle;
+    while (!(output_seen[line] && output_last_seq[line] == ((head + 1) & 255))) begin
+      if (cycle > answered + 30)
+        fail($sformatf("line %0d kept its head for 30 cycles after TIMEOUT was lowered from 31,260 to 229, %0d cycles into the wait",
+                       line, written - last_word));
+      @(posedge clk);
+    end
+    note($sformatf("TIMEOUT lowered to 229 on line %0d: write from cycle %0d to %0d, skip released seq %0d from cycle %0d",
+                   line, written, answered, (head + 1) & 255, output_start[line]));
+    expect_counts(line, released + 1, lost + 1, duplicate, failed);
+    expect_counters(line);
+    check_registers();
+  endtask
+
+  // The cases at once, each on a line of its own. The raised case runs
+  // with both offsets, some 100 cycles apart so that its copies never meet
+  // on the return link.
+  task automatic timeout_writes(bit turned_on, bit raised, bit lowered);
+    fork
+      if (turned_on)
+        timeout_turned_on(1);
+      if (raised)
+        timeout_raised(6, 0);
+      if (raised) begin
+        wait_cycles(100);
+        timeout_raised(11, 1);
+      end
+      if (lowered)
+        timeout_lowered(0);
+    join
+  endtask
+
+  // One or more of the cases alone, from reset
+  task automatic run_timeout_writes(bit turned_on, bit raised, bit lowered);
+    start_run(30000);
+    timeout_writes(turned_on, raised, lowered);
+    wait_drain(2000);
+    for (int line = 0; line < LINES; line++)
+      expect_reorder_status(line);
+  endtask
+
   // Timeouts on the first line of every partition, with a different
-  // TIMEOUT each, then resynchronization on the second lines
+  // TIMEOUT each, then resynchronization on the second lines, and TIMEOUT
+  // written during waits
   task automatic run_timeout();
     int sizes [LINES];
     start_run(150000);
@@ -768,6 +920,7 @@
       join_none
     end
     wait fork;
+    timeout_writes(1'b1, 1'b1, 1'b1);
     wait_drain(5000);
     for (int line = 0; line < LINES; line++)
       expect_reorder_status(line);
@@ -1312,7 +1465,6 @@
     end
     set_timeout(3, 32'hffff_ffff);
     apb_expect(line_address(3, REG_TIMEOUT), 32'hffff_ffff, 32'h000f_ffff, "TIMEOUT written all ones");
-    queues[3].timeout = 32'h000f_ffff;
     for (int line = 0; line < LINES; line++) begin
       set_dtu_bytes(line, 1020);
       set_timeout(line, 0);
