@@ -159,11 +159,77 @@ handoff-state: dtuq-abstract
 	cp $(dtuq_pair_BUILD)/6_final.gds $(HANDOFF_STATE)/dtuq_pair/dtuq_pair.gds
 	cp $(dtuq_pair_BUILD)/6_final.v $(HANDOFF_STATE)/dtuq_pair/dtuq_pair.v
 	cp $(DTUQ_PAIR_VIEW_FILES) $(HANDOFF_STATE)/dtuq_pair/
-	cp flow/dtuq_pair/func.sdc flow/dtuq_pair/shift.sdc flow/dtuq_pair/interfaces.sdc $(HANDOFF_STATE)/dtuq_pair/
 	for corner in SS FF TT; do cp $(PAIR_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_STATE)/dtuq_pair/dtuq_pair_$$corner.spef; done
 	cp $(dtuq_BUILD)/6_final.gds $(HANDOFF_STATE)/dtuq/dtuq.gds
 	cp $(dtuq_BUILD)/6_final.v $(HANDOFF_STATE)/dtuq/dtuq.v
 	cp $(DTUQ_VIEW_FILES) $(HANDOFF_STATE)/dtuq/
-	cp flow/dtuq/func.sdc flow/dtuq/shift.sdc $(HANDOFF_STATE)/dtuq/
 	for corner in SS FF TT; do cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_STATE)/dtuq/dtuq_$$corner.spef; done
+	$(MAKE) --no-print-directory handoff-constraints-dtuq_pair
+	$(MAKE) --no-print-directory handoff-constraints-bad
+	$(MAKE) --no-print-directory handoff-constraints-dtuq
 	cd $(HANDOFF_STATE) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+
+# Standalone constraints, one file for each level, mode and sign-off corner.
+# Each is written from the project's constraints read as sign-off reads them,
+# with the port delays resolved against the routed tree at that corner. The
+# check then reads it as a chip team does, from the hand-off's files, and
+# holds every port's slack to those of the project's constraints and to
+# sign-off's own. These targets read the hand-off that handoff-state copies.
+.PHONY: handoff-constraints-dtuq_pair handoff-constraints-dtuq handoff-constraints-bad
+
+HANDOFF_CHECKS ?= $(CHECKS_BUILD)/handoff
+HANDOFF_MODES   = func shift
+
+# each level's Liberty at a view corner, as its sign-off reads it
+handoff_pair_libs = $(call orfs_variable,dtuq_pair,$(view_libs_$1)) $(call orfs_variable,dtuq_pair,ADDITIONAL_LIBS)
+handoff_top_libs  = $(call orfs_variable,dtuq,$(view_libs_$1)) $(HANDOFF_STATE)/dtuq_pair/dtuq_pair_$1.lib
+
+# $(call handoff_check,LOG,SDC,LEVEL,MODE,CORNER,LIBS,SIGNOFF_RUN)
+define handoff_check
+	env CHECK_LIBS="$6" CHECK_LIBERTY=$7/liberty CHECK_NETLIST=$(HANDOFF_STATE)/$3/$3.v CHECK_TOP=$3 \
+	    CHECK_SPEF=$(HANDOFF_STATE)/$3/$3_$5.spef CHECK_SDC=$2 CHECK_SLACKS=$(HANDOFF_CHECKS)/$3_$4_$5.tsv \
+	    CHECK_SIGNOFF=$7/timing/$4/$5/sta.tsv CHECK_RUN=$3_$4_$5 \
+	    sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/handoff_sdc_check.tcl > $1 2>&1; \
+	    status=$$?; grep -E '^(FIGURE|FAIL|PASS)' $1; exit $$status
+endef
+
+# $(call handoff_constraints,LEVEL,NETLIST,SIGNOFF_RUN,LEFS,LIBS_FUNCTION)
+define handoff_constraints
+	@test -n "$(HANDOFF_STATE)" || { echo "HANDOFF_STATE names no hand-off folder"; exit 1; }
+	@mkdir -p $(HANDOFF_CHECKS)
+	for corner in SS TT FF; do \
+	    case $$corner in SS) libs="$(call $5,slow)";; TT) libs="$(call $5,typical)";; FF) libs="$(call $5,fast)";; esac; \
+	    for mode in $(HANDOFF_MODES); do \
+	        run=$1_$${mode}_$$corner; \
+	        env HANDOFF_LEFS="$4" HANDOFF_LIBS="$$libs" HANDOFF_LIBERTY=$3/liberty HANDOFF_NETLIST=$2 HANDOFF_TOP=$1 \
+	            HANDOFF_SPEF=$3/parasitics/$$corner.spef HANDOFF_SDC=flow/$1/$$mode.sdc HANDOFF_MODE=$$mode \
+	            HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_STATE)/$1/$$run.sdc HANDOFF_SLACKS=$(HANDOFF_CHECKS)/$$run.tsv \
+	            openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) scripts/handoff_sdc.tcl \
+	            > $(HANDOFF_CHECKS)/$$run.log 2>&1 || { tail -20 $(HANDOFF_CHECKS)/$$run.log; exit 1; }; \
+	        ( $(call handoff_check,$(HANDOFF_CHECKS)/$$run.check.log,$(HANDOFF_STATE)/$1/$$run.sdc,$1,$${mode},$${corner},$$libs,$3) ) \
+	            || exit 1; \
+	    done; \
+	done
+endef
+
+handoff-constraints-dtuq_pair:
+	$(call handoff_constraints,dtuq_pair,$(dtuq_pair_BUILD)/6_final.v,$(PAIR_SIGNOFF),$(check_lefs),handoff_pair_libs)
+
+handoff-constraints-dtuq:
+	$(call handoff_constraints,dtuq,$(dtuq_BUILD)/6_final.v,$(TOP_SIGNOFF),$(check_lefs) $(DTUQ_PAIR_VIEWS)/dtuq_pair.lef,handoff_top_libs)
+
+# The check on bad inputs, which it must reject: the partition's own
+# constraints as the hand-off once held them, which bring sign-off's procs,
+# and the same files read without those procs, so that every budget counts
+# from the ideal clock edge.
+handoff_bad_check = $(call handoff_check,$(HANDOFF_CHECKS)/bad/$1.log,$2,dtuq_pair,func,SS,$(call handoff_pair_libs,slow),$(PAIR_SIGNOFF))
+
+handoff-constraints-bad:
+	@mkdir -p $(HANDOFF_CHECKS)/bad
+	! ( $(call handoff_bad_check,old_copy,flow/dtuq_pair/func.sdc) ) > $(HANDOFF_CHECKS)/bad/old_copy.txt
+	cat flow/dtuq_pair/func.sdc flow/dtuq_pair/sram.sdc flow/dtuq_pair/interfaces.sdc \
+	    | sed -f tests/cases/handoff_sdc_ideal_edge.sed > $(HANDOFF_CHECKS)/bad/ideal_edge.sdc
+	! ( $(call handoff_bad_check,ideal_edge,$(HANDOFF_CHECKS)/bad/ideal_edge.sdc) ) > $(HANDOFF_CHECKS)/bad/ideal_edge.txt
+	@echo "bad inputs rejected, each for its own reason:"
+	grep "^FAIL .* brings sign-off's at_mean_arrival into the session" $(HANDOFF_CHECKS)/bad/old_copy.txt
+	grep '^FAIL .* port slacks of .* differ by more than' $(HANDOFF_CHECKS)/bad/ideal_edge.txt

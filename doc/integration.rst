@@ -29,8 +29,41 @@ and ``build/handoff/eco``, each with a ``MANIFEST`` of checksums:
      - Routed netlist
    * - ``*_SS.spef``, ``*_TT.spef``, ``*_FF.spef``
      - Sign-off parasitics by corner
-   * - ``func.sdc``, ``shift.sdc`` (and the partition's ``interfaces.sdc``)
-     - Constraints of the functional and scan shift modes
+   * - ``*_func_SS.sdc``, ``*_shift_SS.sdc`` and the same for ``TT`` and ``FF``
+     - Constraints of the functional and scan shift modes, one file for each
+       mode and corner
+
+Reading the constraints
+-----------------------
+
+Each constraint file stands alone. It is read after the netlist and the
+parasitics of its own corner, with the kit's Liberty of that corner (SS slow,
+TT typical, FF fast) and, for ``dtuq``, the partition's view of the same
+corner:
+
+.. code-block:: tcl
+
+   read_liberty ...                 ;# the kit's SS Liberty and dtuq_pair_slow.lib
+   read_verilog dtuq.v
+   link_design dtuq
+   read_spef dtuq_SS.spef
+   read_sdc dtuq_func_SS.sdc
+
+The file propagates the clocks itself. Its port delays count from the clock
+edge at the clock's port and already hold the latency of our routed tree at
+that corner: an input delay is the budget plus the clock arrival at the
+reference register (the late arrival for ``-max``, the early one for
+``-min``), and an output delay is the budget less that arrival, taken the same
+way. A comment in each file names the reference register and its arrivals.
+The latency differs by corner, so each corner has its own file, and a file
+gives wrong budgets with another corner's parasitics or Liberty.
+
+``make handoff`` reads every file back in this order with OpenSTA alone and
+holds the worst setup and hold slack of each port to sign-off's own, within
+0.1 ps. In scan shift ``scan_en`` is held high, and with the kit's own
+sequential Liberty the timer then drops the rising clock arc of the ICG
+clock gates, whose falling arc carries a ``when`` condition. Sign-off reads
+copies of those files without that condition, and the check uses them too.
 
 Clock
 -----
@@ -100,12 +133,14 @@ arrival gives it.
 Port budgets
 ------------
 
-Every port of ``clk`` is constrained against the mean clock arrival at our own
-registers (``at_mean_arrival`` in ``func.sdc``), not against the ideal clock at
-the pin. The budget in the interface page's port table is the share of the
-1 ns cycle that the outside may use: for an input, data may arrive at the pin
-up to that long after the clock edge as our registers see it, and for an
-output, the receiver must capture it within that long after the same edge.
+Every port of ``clk`` is constrained against the clock edge as our own
+registers see it, not against the ideal clock at the pin. The budgets count
+from the register whose clock arrival lies nearest the mean over all our
+registers at that corner, the one sign-off picks. The budget in the interface
+page's port table is the share of the 1 ns cycle that the outside may use:
+for an input, data may arrive at the pin up to that long after the clock edge
+as our registers see it, and for an output, the receiver must capture it
+within that long after the same edge.
 The minimum delay is 0 on every port, so the outside must hold its inputs
 until our registers' clock edge has passed. The APB ports have 4.5 ns of the
 10 ns ``pclk`` cycle on the same terms. Sign-off checks the budgets with a
@@ -114,7 +149,7 @@ registers around their mean is at most 50 ps.
 
 Inside the subsystem each partition port has 550 ps on the top's side and
 450 ps on the partition's side, counted from the mean clock arrival at the
-partition's registers (``interfaces.sdc``). These budgets are fixed since RTL
+partition's registers (``dtuq_pair_*.sdc``). These budgets are fixed since RTL
 freeze and hold in both states.
 
 Power
