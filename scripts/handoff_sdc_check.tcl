@@ -112,6 +112,20 @@ if {!$ports} {
 }
 puts "FIGURE handoff_ports_$run $ports"
 
+# Sign-off lists each end's worst path in each path group, so where an end's
+# worst path over all groups is another one, the path from the same start is
+# looked up in its group.
+proc path_slack {start end side} {
+    set slack INF
+    foreach path [find_timing_paths -to $end -path_delay $side -group_path_count 1000] {
+        if {[get_full_name [get_property $path startpoint]] eq $start} {
+            set value [get_property $path slack]
+            set slack [expr {$slack eq "INF" ? $value : min($slack, $value)}]
+        }
+    }
+    return $slack
+}
+
 # Sign-off's own slack at each end of a path that starts or ends at a port
 # (its table is in ns).
 set channel [open $::env(CHECK_SIGNOFF)]
@@ -125,7 +139,12 @@ while {[gets $channel line] >= 0} {
     if {![llength $object]} {
         fail "no end $end of sign-off's path from $start"
     }
-    compare "sign-off's $check path $start -> $end" [slack $object $side] [expr {1000 * $value}]
+    set theirs [expr {1000 * $value}]
+    set ours [slack $object $side]
+    if {$ours eq "INF" || abs($ours - $theirs) > $tolerance} {
+        set ours [path_slack $start $object $side]
+    }
+    compare "sign-off's $check path $start -> $end" $ours $theirs
     incr paths
 }
 close $channel
