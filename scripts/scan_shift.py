@@ -201,7 +201,7 @@ class Chains:
                 net = flat["D"]
             elif re.match(r"(BUF|HB)", cell) or cell == "assign":
                 net = flat["A"]
-            elif re.match(r"INV", cell):
+            elif re.match(r"(CK)?INV", cell):
                 inverted ^= 1
                 net = flat["A"]
             else:
