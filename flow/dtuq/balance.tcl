@@ -44,6 +44,37 @@ proc pad_pin {pin cell} {
     return $buffer
 }
 
+# One more delay buffer ahead of a partition clock pin, beside the pin's
+# driver. The pin stands in a channel that placement blockages keep free, so
+# a buffer beside it would be legalized out of the channel, up to 100 um
+# away. The long wire to the pin moves to the buffer's output and keeps the
+# clock's wide rule.
+proc pad_partition_pin {pin cell} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 977 "No driver on the clock net of [get_full_name $pin]."
+    }
+    lassign [$driver getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_pad -net_name clock_delay]
+    set_dont_touch $buffer
+    set wire [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+    $wire setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $wire setNonDefaultRule [$net getNonDefaultRule]
+    }
+    return $buffer
+}
+
 proc partition_clock_pins {} {
     get_pins -of_objects [get_cells -filter "ref_name == dtuq_pair" *] -filter "name == clk"
 }
@@ -83,8 +114,8 @@ proc balance_clock {stage} {
     # The plan buffers are kept from the repairs, but take delay buffers here.
     unset_dont_touch [get_cells clock_*]
 
-    # A partition clock pin that comes early takes its delay buffers right
-    # ahead of the pin, so that the partition still sees a sharp edge.
+    # A partition clock pin that comes early takes its delay buffers at the
+    # head of its wire, and the last of them drives the partition.
     set pair_pins [partition_clock_pins]
     set taps [clock_taps]
     set latest [window_end $taps]
@@ -98,7 +129,7 @@ proc balance_clock {stage} {
 
     foreach pin $pair_pins {
         while {[get_property $pin arrival_max_rise] + $internal_early < $target} {
-            pad_pin $pin $pin_pad_cell
+            pad_partition_pin $pin $pin_pad_cell
             estimate_parasitics {*}$::balance_parasitics
         }
     }
