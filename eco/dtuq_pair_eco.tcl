@@ -552,13 +552,17 @@ foreach flop $new_flops {
 # padded only where it misses the routed margin that closed the frozen
 # partition, which lifts the short scan links of the new flops. A fixed
 # 12 ps margin padded 138 frozen ends of a partition closed at 7 ps.
+# Setup aims at 40 ps. The top times the partition's view with its own 5%
+# derate on the view's internal arcs, and the changed top missed the view's
+# minimum period by 15.4 ps with the counters at +12.2 ps inside, so they
+# need about 28 ps; the rest covers the estimate's error against extraction.
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
-repair_timing -setup -sequence "sizeup,swap,vt_swap"
+repair_timing -setup -setup_margin 40 -sequence "sizeup,swap,vt_swap"
 set hold_options [expr {[info exists ::env(ROUTED_HOLD_ARGS)] ? $::env(ROUTED_HOLD_ARGS) : {}}]
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$hold_options
 set added {}
