@@ -556,12 +556,33 @@ foreach flop $new_flops {
 # derate on the view's internal arcs, and the changed top missed the view's
 # minimum period by 15.4 ps with the counters at +12.2 ps inside, so they
 # need about 28 ps; the rest covers the estimate's error against extraction.
+# The frozen ends within 40 ps, which the repair may not touch, are left out
+# of the setup repair, or its cost model gives up on the counters with them.
+# The repair may also take SLVT gates, which stay a few dozen cells against
+# the 32% that the partition may hold.
+foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+    if {[regexp {^(AND|OR|NAND|NOR|INV|BUF|AO|OA|XOR|XNOR)[0-9A-Z]*x[0-9]+f?_ASAP7_75t_SL$} [get_name $cell]]} {
+        unset_dont_use $cell
+    }
+}
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
+set frozen_ends {}
+foreach pin [all_registers -data_pins] {
+    if {[lsearch -exact $new_flops [sta::sta_to_db_inst [get_property $pin instance]]] < 0} {
+        lappend frozen_ends $pin
+    }
+}
+set gates [get_cells -filter "ref_name =~ ICG*"]
+set srams [get_cells -filter "ref_name == fakeram_256x128"]
+lappend frozen_ends {*}[get_pins -of_objects $gates -filter "direction == input"]
+lappend frozen_ends {*}[get_pins -of_objects $srams -filter "direction == input"]
+set_false_path -setup -to $frozen_ends
+set_false_path -setup -to [all_outputs]
 repair_timing -setup -setup_margin 40 -sequence "sizeup,swap,vt_swap"
 set hold_options [expr {[info exists ::env(ROUTED_HOLD_ARGS)] ? $::env(ROUTED_HOLD_ARGS) : {}}]
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$hold_options
