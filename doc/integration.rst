@@ -7,7 +7,7 @@ design frozen at RTL freeze, and the same design with the late change
 (``DTUS_LATE`` at status word 15, see the specification's section Late
 change). Both have the same outline, pins, bump plan and port budgets, and
 the top's own layout is the same in both. Only the partition ``dtuq_pair``
-differs, by 178 cells, most of them in the region kept for the change.
+differs, by 180 cells, most of them in the region kept for the change.
 
 ``make handoff`` writes the views of both states into ``build/handoff/frozen``
 and ``build/handoff/eco``, each with a ``MANIFEST`` of checksums:
@@ -75,9 +75,9 @@ decoder balance their trees to the same root. The table gives the clock
 arrival at the registers behind each port group, measured from the ``clk``
 pin on the flat routed design with sign-off's parasitics.
 
-The arrivals are those of runs 34 and 35, from the project's flat clock check
+The arrivals are those of run 36, from the project's flat clock check
 (``make own-clock-dtuq``), in ps as earliest / mean / latest. The changed
-state has the same top layout and gives the same figures.
+state has the same top layout.
 
 .. list-table::
    :header-rows: 1
@@ -89,45 +89,45 @@ state has the same top layout and gives the same figures.
      - Fast corner (FF)
    * - Tones in (``tone_*``)
      - 576
-     - 484.5 / 495.7 / 503.7
-     - 318.7 / 336.3 / 359.6
+     - 510.9 / 522.0 / 540.3
+     - 320.7 / 350.1 / 381.1
    * - ``tone_ready``
      - 8
-     - 484.5 / 495.2 / 502.2
-     - 318.7 / 335.6 / 358.6
+     - 510.9 / 522.0 / 539.5
+     - 320.8 / 350.1 / 380.3
    * - RS request out (``rs_req_*``)
      - 135
-     - 495.8 / 497.5 / 509.0
-     - 340.5 / 342.0 / 361.5
+     - 515.2 / 521.5 / 555.1
+     - 348.1 / 350.7 / 390.6
    * - ``rs_req_credit``
      - 1
-     - 503.7
-     - 350.1
+     - 514.1
+     - 351.4
    * - RS return in (``rs_ret_*``)
      - 145
-     - 417.8 / 509.4 / 511.7
-     - 302.8 / 355.5 / 362.5
+     - 465.2 / 555.5 / 558.2
+     - 332.3 / 384.2 / 386.3
    * - ``rs_ret_credit``
      - 16
-     - 504.4 / 506.3 / 509.4
-     - 348.8 / 355.6 / 362.3
+     - 515.2 / 535.6 / 556.4
+     - 351.3 / 371.7 / 390.4
    * - DTU output (``dtu_out_*``)
      - 143
-     - 506.8 / 511.0 / 512.4
-     - 359.1 / 377.1 / 380.1
+     - 541.8 / 543.9 / 555.2
+     - 388.7 / 391.1 / 392.2
    * - OLR in (``olr_*``)
      - 94
-     - 510.8 / 528.5 / 535.1
-     - 316.6 / 319.4 / 328.2
+     - 519.9 / 542.3 / 549.1
+     - 321.7 / 326.3 / 327.7
    * - ``olr_ready``
      - 1
-     - 529.5
-     - 328.2
+     - 519.9
+     - 321.7
 
-Over all of ``clk``'s registers and SRAMs the latest arrival is 551.4 ps at
-the slow corner (402.7 ps fast), of which at most 241.2 ps lies inside a
-partition, and the spread is 66.9 ps (86.2 ps fast). ``pclk`` reaches the
-APB registers at about 395 ps (SS) and 229 ps (FF), as sign-off's mean
+Over all of ``clk``'s registers and SRAMs the latest arrival is 560.4 ps at
+the slow corner (405.0 ps fast), of which at most 244.8 ps lies inside a
+partition, and the spread is 70.3 ps (84.3 ps fast). ``pclk`` reaches the
+APB registers at about 356 ps (SS) and 204 ps (FF), as sign-off's mean
 arrival gives it.
 
 Port budgets
@@ -167,28 +167,28 @@ holds the figures, and ``scripts/feed_points.py`` writes the points).
 The static drop limit of 3% a rail is shared as 1% inside a partition and 2%
 at the top, since the two drops add. Each SRAM is taken as drawing 3 mW. The
 top's figure counts the partitions' own power, taken from their sign-off run
-(34.5 mW each at TT on the workload run, 290.7 mW for the subsystem in the
-frozen state and 291.0 mW in the changed one).
+(34.5 mW each at TT on the workload run, 290.5 mW for the subsystem in the
+frozen state and (not yet read) mW in the changed one).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share
-     - Frozen (run 35)
-     - Changed (run 35)
+     - Frozen (run 36)
+     - Changed (run 36)
    * - Partition
      - 1%
-     - 0.53%
-     - 0.53%
+     - 0.42%
+     - 0.42%
    * - Top, VDD / VSS
      - 2%
-     - 1.25% / 1.30%
-     - 1.25% / 1.30%
+     - 1.25% / 1.22%
+     - not yet read
    * - Together, worse rail
      - 3%
-     - 1.83%
-     - 1.83%
+     - 1.66%
+     - not yet read
 
 Scan
 ----
@@ -209,14 +209,14 @@ stage of a chain and the pattern generator must count the inversions.
    * - 0 to 63
      - partition p holds chains 8p to 8p + 7
      - 697 to 698
-     - 700 to 703
+     - 701 to 703
    * - 64 to 67
      - top
      - 1,138 to 1,139
      - 1,138 to 1,139
 
 A full load takes 1,139 shift cycles plus one capture. The late change's 38
-flops went into the partition's chains near their places, 3 into chain 0 and
+flops went into the partition's chains near their places, 3 into chain 1 and
 5 into each of the others.
 
 In ``test_mode`` the APB flops are clocked from the core tree. Two of the top's
@@ -255,12 +255,13 @@ the frozen state it reads 0.
 What is not signed off
 ----------------------
 
-Both states are signed off at both levels: the whole runs of the partition and
-the top give SIGNOFF PASS in each state (run 35), and so do the release bars.
+The whole runs of both partitions and of the frozen top give SIGNOFF PASS
+(run 36). The changed top's run of run 36 is open. The release bars
+(``signoff run --release``) were last run on run 35.
 The changed top is signed off on the frozen top's own layout and netlist, which
 the late change leaves as they are, with the GDS merged on the changed
 partition and the changed partition's views. Its change and frozen comparison
-are judged on the partition (178 cells added, none moved).
+are judged on the partition (180 cells added, none moved).
 
 The SRAM's Liberty is characterized at the typical corner only (0.7 V, 25 C).
 The partition's sign-off and the flat checks read that view at the slow and
@@ -268,6 +269,5 @@ fast corners with its arcs derated 10%, so their timing of paths that start or
 end at an SRAM is an estimate.
 
 What no run settles is listed in the README: one of sign-off's mutants at the
-top, which is argued equal to the frozen design but not proved, and the thin
-margins (flat functional setup +2.9 ps on ``scan_in[58]``, top hold +5.4 ps at
-sign-off).
+top, which is argued equal to the frozen design but not proved, and the top's
+hold margin of +5.4 ps at sign-off.

@@ -7,7 +7,7 @@ the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
 Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
-16, 19, 20, 22, 24, 25, 28 to 31, 32c and 33 to 35), and else the flow's final report. A commit with a ``+`` means
+16, 19, 20, 22, 24, 25, 28 to 31, 32c and 33 to 36), and else the flow's final report. A commit with a ``+`` means
 changes on top of it that a later commit took in or dropped.
 
 .. list-table::
@@ -597,6 +597,50 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 26,257
      - 
+   * - 36
+     - dtuq_pair
+     - b6500fc
+     - head timer mend; both states again from RTL, sign-off
+     - +43.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 21,997
+     - 3,647.99
+   * - 36
+     - dtuq_pair ECO
+     - b6500fc
+     - late change on run 36's partition, repair of the new logic alone
+     - +43.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 22,177
+     - 3,675.25
+   * - 36
+     - dtuq
+     - b6500fc
+     - partition clock pads beside the clock nodes
+     - +33.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 26,235
+     - 4,333.63
+   * - 36
+     - dtuq ECO
+     - b6500fc
+     - the frozen top's layout on the changed partition
+     - +33.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 26,235
+     - 4,333.63
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
@@ -608,4 +652,4 @@ Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`019_port_buffers_again`, :doc:`020_surviving_mutants`,
 :doc:`021_port_buffers_held`, :doc:`022_release_run_33`,
 :doc:`023_release_run_34`, :doc:`024_hold_buffer_map`, :doc:`025_pair_hold_buffers`,
-:doc:`026_release_1_4`.
+:doc:`026_release_1_4`, :doc:`027_head_timer`.

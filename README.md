@@ -8,58 +8,55 @@ in order, retransmitted copies included, and hands them to the bonding layer.
 It is built as eight identical hardened partitions (`dtuq_pair`, two lines and
 five 256x128 SRAMs each) under a top level (`dtuq`).
 
-![The routed top of run 34: eight partitions in two rows, bus wires over the north row on M7](doc/images/dtuq_routed.png)
+![The routed top of run 36: eight partitions in two rows, bus wires over the north row on M7](doc/images/dtuq_routed.png)
 
 ## Status
 
-Release 1.4, from run 35 on `bbd0ba8`
-([runs/026_release_1_4.rst](runs/026_release_1_4.rst)). The RTL is frozen
-(see the specification, section RTL freeze), and the late change (`DTUS_LATE`
-at status word 15) goes in as an ECO on the routed partition, so the
-subsystem is handed over in two states: frozen and changed. In one clean
-checkout of `bbd0ba8`, `make ci`, `make signoff` (both levels of both states
-to GDS, sign-off and the own checks) and `make handoff` all ended with status
-0, and `signoff run --release` gives SIGNOFF PASS on all four configurations.
-Run 35 gave run 34's layouts and every one of its sign-off figures. Release
-1.3 was run 34 on `d6d257b`
-([runs/023_release_run_34.rst](runs/023_release_run_34.rst)), and releases
-1.1 and 1.2 were runs 29 to 31
-([runs/017_release_1_1.rst](runs/017_release_1_1.rst),
-[runs/018_release_1_2.rst](runs/018_release_1_2.rst)).
+Run 36 on `b6500fc` ([runs/027_head_timer.rst](runs/027_head_timer.rst))
+laid out both levels of both states again after the head timer's mend.
+The whole sign-off runs of both partitions and of the frozen top give
+SIGNOFF PASS. The changed top's run failed three checks that could not read
+the changed partition's report while a run beside it rewrote it; its rerun
+is open. The RTL is frozen (see the
+specification, section RTL freeze), and the late change (`DTUS_LATE` at
+status word 15) goes in as an ECO on the routed partition, so the subsystem
+is handed over in two states: frozen and changed. The head timer now counts
+the cycles a head has waited and compares them with TIMEOUT as it stands, so
+a write of TIMEOUT takes effect during a wait. Flat timing gives the SRAMs
+the partition's 10% derate, and the hand-off holds standalone constraints,
+one file per level, mode and corner. `signoff run --release` was not run on
+run 36. Release 1.4 was run 35 on `bbd0ba8`
+([runs/026_release_1_4.rst](runs/026_release_1_4.rst)).
 
-**Both states are signed off.** The partition and the top give SIGNOFF PASS in
-their whole sign-off runs in both states, every own check passes, and so do
-the release bars. The changed top is now signed off on the frozen top's own
-layout and netlist, read in place, since the late change leaves the top's
-layout as it is. The change and its frozen comparison (178 cells added, none
-moved) stand in the changed partition's configuration. `signoff/pending` is
-empty.
+Timing of paths that start or end at an SRAM is an estimate at SS and FF:
+the SRAM's Liberty is characterized at the typical corner only (0.7 V,
+25 C), and both corners read it with its arcs derated 10%.
 
-The figures below come from run 35 at `bbd0ba8`.
+The figures below come from run 36. `signoff/pending` is empty.
 
-| Target | Limit | Frozen (run 35) | Changed (run 35) |
+| Target | Limit | Frozen (run 36) | Changed (run 36) |
 |---|---|---|---|
 | Partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
-| Core clock, both modes, SS/TT/FF (SRAM paths at SS and FF are estimates from the SRAM's typical-only model, derated 10%) | 1.0 GHz | met at both levels | met at both levels |
-| Partition setup / hold (sign-off) | met | +52.4 ps / +9.6 ps | +28.0 ps / +7.7 ps |
-| Top setup / hold (sign-off) | met | +32.7 ps / +5.4 ps | +32.7 ps / +5.4 ps |
-| Flat timing, both netlists, both modes, slow and fast (own check) | met | setup +2.9 ps slow (+35.5 ps between registers), hold +5.4 ps fast; all met | setup +3.8 ps slow, hold +5.4 ps fast (func) |
-| Insertion delay, pin to any flop or SRAM (own flat check, slow) | 600 ps | 551.4 ps | 551.4 ps |
-| Insertion inside a partition (own flat check, slow) | 350 ps | 241.2 ps | 241.7 ps |
-| Skew across the flat design (own check) | 100 ps | 66.9 ps slow; 86.2 ps fast | 66.9 ps slow; 86.2 ps fast |
-| Port-register skew (sign-off) | 50 ps | 26.4 / 19.9 / 31.7 ps at SS / TT / FF | 26.4 / 19.9 / 31.7 ps at SS / TT / FF |
-| Static IR drop (top includes the partitions' power) | 1% partition, 2% top, 3% in all | 0.53% partition; top 1.25% VDD, 1.30% VSS; 1.83% together | the same |
-| Slew, capacitance, fanout (sign-off) | 320 ps, kit limits | none over at either level (top's worst slew 287.8 ps) | none over at either level |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL dtuq_eco: power, ir and levels could not read the changed partition's report, which a run beside it was rewriting; a rerun is open |
+| Release bars (`--release`) | SIGNOFF PASS | not run on run 36 (run 35: SIGNOFF PASS) | not run on run 36 (run 35: SIGNOFF PASS) |
+| Core clock, both modes, SS/TT/FF | 1.0 GHz | met at both levels | met at both levels |
+| Partition setup / hold (sign-off) | met | +43.6 ps / +7.5 ps | +43.0 ps / +6.7 ps |
+| Top setup / hold (sign-off) | met | +33.0 ps / +5.4 ps | +33.1 ps / +5.4 ps |
+| Flat timing, both netlists, both modes, slow and fast, SRAMs at 10% (own check) | met | func setup +35.1 ps slow, hold +5.4 ps fast; shift setup +855.5 ps slow, hold +11.4 ps fast; all met | not yet read on run 36 |
+| Insertion delay, pin to any flop or SRAM (own flat check, slow) | 600 ps | 560.4 ps | not yet read |
+| Insertion inside a partition (own flat check, slow) | 350 ps | 244.8 ps | not yet read |
+| Skew across the flat design (own check) | 100 ps | 70.3 ps slow; 84.3 ps fast | not yet read |
+| Port-register skew (sign-off) | 50 ps | 23.0 / 28.6 / 33.6 ps at SS / TT / FF | the frozen top's |
+| Static IR drop (top includes the partitions' power) | 1% partition, 2% top, 3% in all | 0.42% partition; top 1.25% VDD, 1.22% VSS; 1.66% together | not yet read |
+| Slew, capacitance, fanout (sign-off) | 320 ps, kit limits | none over at either level (top's worst slew 288.2 ps) | none over at either level |
 | Top port buffers | at their pins | all 992 within 10 um of their pins (3.43 um after placement) | the same |
-| Partition cells | about 24,000 | 21,901 (24,667 with taps) | 22,079 (178 added, none moved) |
-| Top cells (specification, section Size) | about 26,000 as placed | 26,257 (sign-off's count), of which 5,791 hold buffers | the frozen top's |
-| Scan chains | 8 per partition, 4 at the top, each level within 10% | 697 to 698 and 1,138 to 1,139 flops, all 68 shift | 700 to 703 and 1,138 to 1,139, all 68 shift |
-| SLVT share (flat) | at most 32% | 1.14% | 1.13% |
+| Partition cells (sign-off's count) | about 24,000 | 21,997 | 22,177 (180 added, none moved) |
+| Top cells (specification, section Size) | about 26,000 as placed | 26,235 (sign-off's count) | the frozen top's |
+| Scan chains | 8 per partition, 4 at the top, each level within 10% | 697 to 698 and 1,138 to 1,139 flops, all 68 shift | 701 to 703 and 1,138 to 1,139 flops |
+| SLVT share (flat) | at most 32% | 1.11% | not yet read |
 | Die area | 22,862 um2 partition, 238,675 um2 top | 22,861 and 238,674 um2 | the same |
 | Top channels between partitions | at most 12 um | 11.66 um (columns), 10.80 um (rows) | the same |
-| Tone stalls at 75% load, `DTU_BYTES` of at least 354 | 0 | 0 | 0 |
+| Tone stalls at 75% load, `DTU_BYTES` of at least 354 | 0 | 0 (at 1,020 bytes) | 0 (at 1,020 bytes) |
 | Release latency | at most 12 cycles | 10 | 10 |
 | Release cycles per full DTU | at most 64 | 64 | 64 |
 | Symbol's bursts at full load | within 20,833 cycles | 7,724 | 7,724 |
@@ -83,7 +80,7 @@ The figures below come from run 35 at `bbd0ba8`.
   extraction (runs 26 to 28), which met the port-register skew at the fast
   corner and the flat skew at the fast corner.
 - The late change: specification, review, RTL and bench patches in `eco/`, the
-  ECO on the routed partition (178 cells added, none moved), and the top
+  ECO on the routed partition (180 cells added, none moved, in run 36), and the top
   re-signed off on the changed partition's views.
 - Bench tests for the faults that had survived it: sign-off's mutants in the
   status fan-out's busy flag and the coming-symbol count's bit 14, and the
@@ -115,7 +112,7 @@ The figures below come from run 35 at `bbd0ba8`.
   between two `DTU_BYTES` writes a line may write no more than W x G x R
   distinct rows of its SRAM, whichever rows they are. The bench counts them at
   the pins of the SRAM model, in the RTL and in netlists alike, and fails past
-  that bound. `make bench-faults` (15 of 15 cases) shows the `reorder` run
+  that bound. `make bench-faults` shows the `reorder` run
   failing on bit 5 of `layout_slots` read as 1 in every last-slot comparison,
   a fault that no earlier run caught. Sign-off's gate simulations pass with
   the check at the partition, the top and the changed partition on run 33's
@@ -133,6 +130,21 @@ The figures below come from run 35 at `bbd0ba8`.
   configuration: SIGNOFF PASS in its whole run and under `--release` (run 35,
   [runs/026_release_1_4.rst](runs/026_release_1_4.rst)).
 
+- The head timer follows TIMEOUT written during a wait: turned on, raised or
+  lowered, the skip comes when the cycles waited reach the value that stands
+  (run 36). The timeout run checks all three cases, the reference model
+  times every timeout skip, and `make bench-faults` (18 of 18 cases) sees the
+  old down-counter fail each case.
+- Flat timing with the partition's 10% SRAM derate (`flow/dtuq_pair/sram.sdc`,
+  read after the top's constraints), in both modes at both corners.
+- Standalone hand-off constraints: one SDC per level, mode and corner, with
+  the port delays resolved against the routed tree, read back in a plain STA
+  session against sign-off's port slacks (`make handoff`; see the
+  integration notes).
+- The sustained target's DTU size (at least 354 bytes, derived in the
+  specification, section Throughput), the SRAM timing marked as estimates,
+  and the interface page's gaps.
+
 ### Open
 
 - One of sign-off's mutants survives the bench at the top (29 of 30 caught in
@@ -148,29 +160,29 @@ The figures below come from run 35 at `bbd0ba8`.
   port registers' taps less early than they are; the pass after routing
   mends it. Estimates that match the extraction would save that pass its
   delay buffers.
-- The flat functional setup margin is +2.9 ps (runs 34 and 35), on `scan_in[58]`
-  into the scan input of partition 7's first chain flop: the port buffer now
-  stands at its pin, and the wire to the partition runs through four slew
-  buffers. Only the scan flop's scan-input arc, which functional mode leaves
-  timed, makes it a path. The worst path between registers has +35.5 ps. The
-  scan pins' places were not revisited.
-- The top's hold margin at sign-off fell from +9.2 to +5.4 ps with the port
-  buffers at their pins (run 34, the same in run 35), and the top has 510 more
-  hold buffers.
-
-- Hold buffers, area and power (release 2.0 targets). Release 1.4 carries
-  3,306 hold buffers a partition and 5,791 at the top, 32,239 in all. The map
-  of record 024 (run 35's files) puts the partition's at SRAM inputs (1,780),
-  scan hops (997), port inputs (344), logic (171) and scan entries (14), and
-  finds a floor of
-  1,160 to 1,706 a partition and 1,379 at the top; hold buffers draw 0.066 mW
-  of the partition's 34.50 mW and 1.275 mW of the top's own 14.72 mW. Fixes at
-  the partition (scan order after the tree, SRAM clocks ahead of their flops,
-  delay cells for hold repair only) are a trial that has not landed (record
-  025): its partition signs off with 1,191 hold cells, 3,455.18 um2 and
-  34.46 mW, but the top built on it misses setup by 4.2 ps at
-  `u_pair2/olr_valid`, and the changed state and flat checks were not run on
-  it. The top's own classes were not worked on.
+- The top's hold margin at sign-off is +5.4 ps (runs 34 to 36), since the
+  port buffers stand at their pins.
+- The sustained target's bound of 354 bytes is derived, not run: the bench's
+  tone-stall figure (0) comes from DTUs of 1,020 bytes, and no run bursts
+  long enough to tell 224 to 353 bytes from 354.
+- In scan shift, with `scan_en` held high, the kit's own sequential Liberty
+  makes OpenSTA drop the rising clock arc of the ICG clock gates, whose
+  falling arc carries a `when` condition. Sign-off reads copies without that
+  condition, and so does the hand-off check; a chip team reading the kit's
+  files sees other shift timing (integration notes).
+- The late change's tree has the twelve bench runs that sign-off allows, so
+  the TIMEOUT cases run inside the `timeout` run. Its bench runs take 45 s in
+  all, over sign-off's 40 s guide. The head timer's hold at 0xFFFFF is
+  reached by no run.
+- `signoff run --release` was not run on run 36.
+- Hold buffers, area and power. The map of record 024, made on run 35's
+  files with `scripts/hold_buffers.mk` (outside `make` and CI; it ran at
+  `73b4dee`), counts 3,306 hold buffers a partition and 5,791 at the top,
+  against floors of 1,160 to 1,706 and 1,379. Hold buffers were not counted
+  on run 36. A partition trial (scan order after the tree, SRAM clocks ahead
+  of their flops, delay cells for hold repair only) did not land (record
+  025): its partition signed off, but the top built on it missed setup by
+  4.2 ps at `u_pair2/olr_valid`.
 
 ## Layout of the repository
 
