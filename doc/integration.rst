@@ -168,7 +168,7 @@ The static drop limit of 3% a rail is shared as 1% inside a partition and 2%
 at the top, since the two drops add. Each SRAM is taken as drawing 3 mW. The
 top's figure counts the partitions' own power, taken from their sign-off run
 (34.5 mW each at TT on the workload run, 290.5 mW for the subsystem in the
-frozen state and (not yet read) mW in the changed one).
+frozen state and 290.8 mW in the changed one).
 
 .. list-table::
    :header-rows: 1
@@ -184,11 +184,11 @@ frozen state and (not yet read) mW in the changed one).
    * - Top, VDD / VSS
      - 2%
      - 1.25% / 1.22%
-     - not yet read
+     - 1.25% / 1.22%
    * - Together, worse rail
      - 3%
      - 1.66%
-     - not yet read
+     - 1.66%
 
 Scan
 ----
@@ -255,8 +255,8 @@ the frozen state it reads 0.
 What is not signed off
 ----------------------
 
-The whole runs of both partitions and of the frozen top give SIGNOFF PASS
-(run 36). The changed top's run of run 36 is open. The release bars
+Both states are signed off at both levels: the whole runs of the partition and
+the top give SIGNOFF PASS in each state (run 36). The release bars
 (``signoff run --release``) were last run on run 35.
 The changed top is signed off on the frozen top's own layout and netlist, which
 the late change leaves as they are, with the GDS merged on the changed

@@ -46,14 +46,19 @@ The later commits left the frozen layouts in place, since their content
 stamps did not change. The clone ran the changed state with ``make -j2
 signoff-eco``, so the changed top's sign-off started while the changed
 partition's was rewriting its report, and its power, ir and levels checks
-found no report to read. A whole rerun of the changed top into a folder of its own is open.
+found no report to read. The changed top's whole run was then made again into a folder of its own
+(``build/signoff/dtuq_eco.rerun``), after the changed partition's run had
+ended, and gives SIGNOFF PASS; its parasitics equal the first run's but for
+the date line. The changed state's own IR check was run again on that
+report (1.66% together); its other own checks read the first run's
+parasitics and passed.
 
 Verdicts::
 
     SIGNOFF PASS dtuq_pair: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS dtuq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS dtuq_pair_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL dtuq_eco: power, ir and levels could not read the changed partition's report, which a run beside it was rewriting; a rerun is open
+    SIGNOFF PASS dtuq_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +86,7 @@ Verdicts::
    * - Top cell area (um2), power (mW)
      - 4,421.11, 290.72
      - 4,333.63, 290.53
-     - 4,333.63, not yet read
+     - 4,333.63, 290.76
    * - Port-register skew, SS / TT / FF (ps, limit 50)
      - 26.4 / 19.9 / 31.7
      - 23.0 / 28.6 / 33.6
@@ -89,27 +94,27 @@ Verdicts::
    * - Flat insertion, slow (ps, limit 600)
      - 551.4
      - 560.4
-     - not yet read
+     - 560.4 ps
    * - Flat skew, slow / fast (ps, limit 100)
      - 66.9 / 86.2
      - 70.3 / 84.3
-     - not yet read
+     - 70.1 ps slow; 84.3 ps fast
    * - Insertion inside a partition, slow (ps, limit 350)
      - 241.2
      - 244.8
-     - not yet read
+     - 244.9 ps
    * - Flat func setup, slow / hold, fast (ps)
      - +2.9 / +5.4 (SRAMs at 5%)
      - +35.1 / +5.4
-     - not yet read
+     - +35.1 / +5.4
    * - Flat shift setup, slow / hold, fast (ps)
      - +849.8 / +8.3
      - +855.5 / +11.4
-     - not yet read
+     - +855.5 / +7.7
    * - Static IR drop, partition / top / together (%)
      - 0.53 / 1.25 / 1.83
      - 0.42 / 1.25 / 1.66
-     - not yet read
+     - 0.42% partition; top 1.25% VDD, 1.22% VSS; 1.66% together
 
 Flat timing now reads the partition's SRAM derate (``flow/dtuq_pair/sram.sdc``)
 after the top's constraints, so the 40 SRAMs are timed flat with 10% at both
@@ -136,7 +141,7 @@ inputs, each for its own reason::
     FAIL flow/dtuq_pair/func.sdc brings sign-off's at_mean_arrival into the session
     FAIL 13840 port slacks of build/checks/handoff/bad/ideal_edge.sdc differ by more than 0.1 ps
 
-The changed state's hand-off has not been made yet.
+In the changed state all twelve files also gave sign-off's port slacks within 0.002 ps (622 partition ports, 995 top ports). The changed top's files were made from its first sign-off run, whose parasitics equal the rerun's but for the date line.
 
 Not run
 -------
