@@ -241,7 +241,7 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
      expect_register(line_address(line, REG_WINDOW), queue.ever_synchronized ? 32'h003f_01ff : 32'h003f_0100,
                      {10'h0, 6'(queue.window), 7'h0, queue.synchronized, 8'(queue.next)}, {where, " WINDOW"});
      check_registers();
-@@ -1474,7 +1475,9 @@
+@@ -1514,7 +1515,9 @@
      apb_write(line_address(0, REG_DTUS_SENT), 32'hffff);
      apb_write(line_address(0, REG_SWITCH_STATUS), 32'hffff_ffff);
      apb_write(line_address(15, REG_WINDOW), 32'hffff_ffff);
@@ -252,7 +252,7 @@ diff -u a/tb/dtuq_tb_tests.svh b/tb/dtuq_tb_tests.svh
      for (int partition = 0; partition < 8; partition++)
        foreach (partition_unlisted[i]) begin
          bit [11:0] address;
-@@ -1509,3 +1512,409 @@
+@@ -1549,3 +1552,409 @@
      wait_cycles(40);
      apb_expect(ADDRESS_ID, 32'hffff_ffff, ID_VALUE, "ID back in functional mode");
    endtask

@@ -962,6 +962,44 @@
     wait_drain(20000);
   endtask
 
+  // DTU_BYTES written between DTUs, on the second line of every partition.
+  // With 2 bits on every tone a symbol gives 1,024 bytes, a whole number of
+  // first-size DTUs, so the last DTU of the first symbol ends with the last
+  // byte of its beat and no byte of the next DTU has been taken. The line is
+  // idle when the size is written, and the second symbol's DTUs must have the
+  // new size from the first one on.
+  task automatic size_change_between_dtus();
+    bit_table entries = new();
+    int first_size [8];
+    int second_size [8];
+    first_size = '{512, 64, 128, 256, 512, 64, 128, 256};
+    second_size = '{145, 1020, 300, 200, 64, 100, 700, 146};
+    entries.constant(2);
+    for (int stream = 0; stream < 8; stream++) begin
+      set_dtu_bytes(2 * stream + 1, first_size[stream]);
+      download(2 * stream + 1, entries);
+    end
+    wait_olr_idle(10000);
+    for (int stream = 0; stream < 8; stream++)
+      arm(2 * stream + 1, lines[2 * stream + 1].symbol_count);
+    for (int stream = 0; stream < 8; stream++)
+      queue_burst(stream, 1, cycle + 5 + 300 * stream);
+    wait_streams_idle(20000);
+    wait_drain(20000);
+    for (int stream = 0; stream < 8; stream++)
+      if (lines[2 * stream + 1].pending_bytes.size() != 0 || lines[2 * stream + 1].bytes_made != 1024)
+        fail($sformatf("test set-up: line %0d made %0d bytes and holds %0d of a DTU after its first symbol",
+                       2 * stream + 1, lines[2 * stream + 1].bytes_made, lines[2 * stream + 1].pending_bytes.size()));
+    for (int stream = 0; stream < 8; stream++)
+      set_dtu_bytes(2 * stream + 1, second_size[stream]);
+    for (int stream = 0; stream < 8; stream++)
+      queue_burst(stream, 1, cycle + 5 + 300 * stream);
+    wait_streams_idle(20000);
+    wait_drain(20000);
+    for (int stream = 0; stream < 8; stream++)
+      check_line_status(2 * stream + 1, 1'b0);
+  endtask
+
   // In test mode the APB side runs on clk, so an access started just after a
   // given edge reaches the core in a fixed cycle.
   task automatic apb_write_from(longint start, bit [11:0] address, bit [31:0] data);
@@ -1150,10 +1188,12 @@
     end
   endtask
 
-  // OLR back-pressure, arms that meet the row-0 read, and discards past 2,048
+  // OLR back-pressure, DTU_BYTES written between DTUs, arms that meet the
+  // row-0 read, and discards past 2,048
   task automatic run_table_races();
     start_run(150000);
     olr_pressure();
+    size_change_between_dtus();
 
     test_mode = 1'b1;
     wait_cycles(20);
