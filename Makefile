@@ -117,14 +117,16 @@ signoff-eco: $(SIGNOFF_ECO)
 $(PAIR_SIGNOFF).status: $(dtuq_pair_BUILD)/6_final.gds
 	$(call judged,signoff run signoff/dtuq_pair.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(PAIR_SIGNOFF),$@)
 
-$(TOP_SIGNOFF).status: $(dtuq_BUILD)/6_final.gds
+# A top's run reads its partition's report, which the partition's run empties
+# first, so a top's run waits for its partition's.
+$(TOP_SIGNOFF).status: $(dtuq_BUILD)/6_final.gds | $(PAIR_SIGNOFF).status
 	$(call judged,signoff run signoff/dtuq.toml -D pair_views=$(DTUQ_PAIR_VIEWS) $(SIGNOFF_ARGS) \
 	    -j $(SIGNOFF_THREADS) --out $(TOP_SIGNOFF),$@)
 
 $(PAIR_ECO_SIGNOFF).status: $(ECO_LAYOUT)/6_final.gds | eco-tree
 	$(call judged,signoff run signoff/dtuq_pair_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(PAIR_ECO_SIGNOFF),$@)
 
-$(TOP_ECO_SIGNOFF).status: $(ECO_TOP)/6_final.gds | eco-tree dtuq_pair_eco-abstract
+$(TOP_ECO_SIGNOFF).status: $(ECO_TOP)/6_final.gds | eco-tree dtuq_pair_eco-abstract $(PAIR_ECO_SIGNOFF).status
 	$(call judged,signoff run signoff/dtuq_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) --out $(TOP_ECO_SIGNOFF),$@)
 
 # The own checks read the sign-off runs' parasitics and reports.
