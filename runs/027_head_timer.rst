@@ -74,7 +74,7 @@ Verdicts::
    * - Partition cell area (um2)
      - 3,632.24
      - 3,647.99
-     - 3,675.25
+     - 3,675.22
    * - Partition cells placed, ECO cells added
      - 21,901
      - 21,997

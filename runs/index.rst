@@ -7,7 +7,7 @@ the specification's uncertainty. Runs before the clock tree use ideal clocks.
 Overflow and DRC are blank until a run reaches global or detailed routing.
 Area is the standard-cell area without taps, SRAMs or partitions.
 Routed runs give sign-off's slack where sign-off timed them (runs 7, 11, 15,
-16, 19, 20, 22, 24, 25, 28 to 31, 32c and 33 to 36), and else the flow's final report. A commit with a ``+`` means
+16, 19, 20, 22, 24, 25, 28 to 31, 32c and 33 to 37), and else the flow's final report. A commit with a ``+`` means
 changes on top of it that a later commit took in or dropped.
 
 .. list-table::
@@ -618,7 +618,7 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 0
      - 22,177
-     - 3,675.25
+     - 3,675.22
    * - 36
      - dtuq
      - b6500fc
@@ -641,6 +641,61 @@ changes on top of it that a later commit took in or dropped.
      - 0
      - 26,235
      - 4,333.63
+   * - 37a
+     - dtuq
+     - bb71a60
+     - FLOW_THREADS=7 in place of 8: other placement, global route stopped on congestion
+     -
+     -
+     -
+     - GRT-0232
+     -
+     -
+     -
+   * - 37
+     - dtuq_pair
+     - bb71a60
+     - bench writes DTU_BYTES between DTUs; both states again from RTL, sign-off
+     - +43.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 21,997
+     - 3,647.99
+   * - 37
+     - dtuq_pair ECO
+     - bb71a60
+     - late change on run 37's partition
+     - +43.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 22,177
+     - 3,675.22
+   * - 37
+     - dtuq
+     - bb71a60
+     - as run 36, at FLOW_THREADS=8
+     - +33.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 26,235
+     - 4,333.63
+   * - 37
+     - dtuq ECO
+     - bb71a60
+     - the frozen top's layout on the changed partition
+     - +33.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 26,235
+     - 4,333.63
 
 Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`003_top_first_placement`, :doc:`005_top_control_chain`,
@@ -652,4 +707,5 @@ Records: :doc:`001_pair_first_placement`, :doc:`002_pair_tree_trial`,
 :doc:`019_port_buffers_again`, :doc:`020_surviving_mutants`,
 :doc:`021_port_buffers_held`, :doc:`022_release_run_33`,
 :doc:`023_release_run_34`, :doc:`024_hold_buffer_map`, :doc:`025_pair_hold_buffers`,
-:doc:`026_release_1_4`, :doc:`027_head_timer`.
+:doc:`026_release_1_4`, :doc:`027_head_timer`,
+:doc:`028_dtu_size_between_dtus`.

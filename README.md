@@ -12,10 +12,13 @@ five 256x128 SRAMs each) under a top level (`dtuq`).
 
 ## Status
 
-Run 36 on `b6500fc` ([runs/027_head_timer.rst](runs/027_head_timer.rst))
-laid out both levels of both states again after the head timer's mend.
-Every whole sign-off run gives SIGNOFF PASS, both partitions and both tops,
-and every own check passes. The RTL is frozen (see the
+Run 37 on `bb71a60`
+([runs/028_dtu_size_between_dtus.rst](runs/028_dtu_size_between_dtus.rst))
+laid out both levels of both states again from a clean clone, with the bench
+that writes `DTU_BYTES` between DTUs, and every figure came out as in run 36
+([runs/027_head_timer.rst](runs/027_head_timer.rst)). Every whole sign-off
+run gives SIGNOFF PASS, both partitions and both tops, and every own check
+passes. The RTL is frozen (see the
 specification, section RTL freeze), and the late change (`DTUS_LATE` at
 status word 15) goes in as an ECO on the routed partition, so the subsystem
 is handed over in two states: frozen and changed. The head timer now counts
@@ -23,20 +26,20 @@ the cycles a head has waited and compares them with TIMEOUT as it stands, so
 a write of TIMEOUT takes effect during a wait. Flat timing gives the SRAMs
 the partition's 10% derate, and the hand-off holds standalone constraints,
 one file per level, mode and corner. `signoff run --release` was not run on
-run 36. Release 1.4 was run 35 on `bbd0ba8`
+runs 36 and 37. Release 1.4 was run 35 on `bbd0ba8`
 ([runs/026_release_1_4.rst](runs/026_release_1_4.rst)).
 
 Timing of paths that start or end at an SRAM is an estimate at SS and FF:
 the SRAM's Liberty is characterized at the typical corner only (0.7 V,
 25 C), and both corners read it with its arcs derated 10%.
 
-The figures below come from run 36. `signoff/pending` is empty.
+The figures below come from run 37 and equal run 36's. `signoff/pending` is empty.
 
-| Target | Limit | Frozen (run 36) | Changed (run 36) |
+| Target | Limit | Frozen (run 37) | Changed (run 37) |
 |---|---|---|---|
 | Partition whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | Top whole sign-off run | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Release bars (`--release`) | SIGNOFF PASS | not run on run 36 (run 35: SIGNOFF PASS) | not run on run 36 (run 35: SIGNOFF PASS) |
+| Release bars (`--release`) | SIGNOFF PASS | not run on run 37 (run 35: SIGNOFF PASS) | not run on run 37 (run 35: SIGNOFF PASS) |
 | Core clock, both modes, SS/TT/FF | 1.0 GHz | met at both levels | met at both levels |
 | Partition setup / hold (sign-off) | met | +43.6 ps / +7.5 ps | +43.0 ps / +6.7 ps |
 | Top setup / hold (sign-off) | met | +33.0 ps / +5.4 ps | +33.1 ps / +5.4 ps |
@@ -131,8 +134,17 @@ The figures below come from run 36. `signoff/pending` is empty.
 - The head timer follows TIMEOUT written during a wait: turned on, raised or
   lowered, the skip comes when the cycles waited reach the value that stands
   (run 36). The timeout run checks all three cases, the reference model
-  times every timeout skip, and `make bench-faults` (18 of 18 cases) sees the
-  old down-counter fail each case.
+  times every timeout skip, and `make bench-faults` sees the old
+  down-counter fail each case.
+- `DTU_BYTES` written between DTUs. The `table_races` run packs one symbol
+  of 1,024 bytes on the second line of every partition into whole DTUs of 64
+  to 512 bytes, writes a new size while the line is idle, and checks that the
+  next symbol's DTUs have the new size from the first one on. `make
+  bench-faults` (19 of 19 cases) sees the run fail when the byte gather keeps
+  its first-byte flag clear after a DTU that ends with the last byte of its
+  beat (`tests/cases/byte_gather_fresh_kept.patch`), a fault that every
+  earlier run passed
+  ([runs/028_dtu_size_between_dtus.rst](runs/028_dtu_size_between_dtus.rst)).
 - Flat timing with the partition's 10% SRAM derate (`flow/dtuq_pair/sram.sdc`,
   read after the top's constraints), in both modes at both corners.
 - Standalone hand-off constraints: one SDC per level, mode and corner, with
@@ -158,7 +170,7 @@ The figures below come from run 36. `signoff/pending` is empty.
   port registers' taps less early than they are; the pass after routing
   mends it. Estimates that match the extraction would save that pass its
   delay buffers.
-- The top's hold margin at sign-off is +5.4 ps (runs 34 to 36), since the
+- The top's hold margin at sign-off is +5.4 ps (runs 34 to 37), since the
   port buffers stand at their pins.
 - The sustained target's bound of 354 bytes is derived, not run: the bench's
   tone-stall figure (0) comes from DTUs of 1,020 bytes, and no run bursts
@@ -169,15 +181,22 @@ The figures below come from run 36. `signoff/pending` is empty.
   condition, and so does the hand-off check; a chip team reading the kit's
   files sees other shift timing (integration notes).
 - The late change's tree has the twelve bench runs that sign-off allows, so
-  the TIMEOUT cases run inside the `timeout` run. Its bench runs take 45 s in
-  all, over sign-off's 40 s guide. The head timer's hold at 0xFFFFF is
-  reached by no run.
-- `signoff run --release` was not run on run 36.
+  the TIMEOUT cases run inside the `timeout` run and the `DTU_BYTES` case
+  inside the `table_races` run. Its bench runs took 51 s in all in run 37's
+  whole run of the changed partition, over sign-off's 40 s guide. The head
+  timer's hold at 0xFFFFF is reached by no run.
+- `signoff run --release` was not run on runs 36 and 37, and `make handoff`
+  was not run on run 37 (its views were last made and checked on run 36).
+- The top's layout depends on the flow's thread count. At `FLOW_THREADS=7`
+  in place of the pinned 8, run 37's first attempt placed the top otherwise
+  (35,096 components after placement repair, against 34,435) and global
+  route stopped on congestion (up to 149% near (98.0, 229.1) um). Only 8
+  threads are known to give the signed-off top.
 - Hold buffers, area and power. The map of record 024, made on run 35's
   files with `scripts/hold_buffers.mk` (outside `make` and CI; it ran at
   `73b4dee`), counts 3,306 hold buffers a partition and 5,791 at the top,
   against floors of 1,160 to 1,706 and 1,379. Hold buffers were not counted
-  on run 36. A partition trial (scan order after the tree, SRAM clocks ahead
+  on runs 36 and 37. A partition trial (scan order after the tree, SRAM clocks ahead
   of their flops, delay cells for hold repair only) did not land (record
   025): its partition signed off, but the top built on it missed setup by
   4.2 ps at `u_pair2/olr_valid`.
